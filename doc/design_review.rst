@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding below has a
+failing case, a fix, and the test or run that covers it. Bench runs are named
+by their plusargs (``test=NAME``); the testbench is in ``tb/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Ready inputs of the sending channels registered at the pin: with
+       ``cfg_bready`` high, ``cfg_bvalid`` rises at edge k and transfers, but
+       the slave sees the ready at k+1 and sends the response twice or drops
+       it. The same holds for ``cfg_rready`` and ``r_ready``.
+     - high
+     - ``r_ready``, ``cfg_bready`` and ``cfg_rready`` drive their output
+       register's load enable directly; no port-to-port path.
+     - ``test=backpressure``: ready held high, held low and random; every
+       report and every AXI response transfers exactly once.
+   * - 2
+     - The sizing rule could pick one lane, which takes 24,576 cycles a cell
+       against 12,288; with two lanes one lost cycle per rate pass fails.
+     - medium
+     - ``LANES`` is 2 or 3; rate-pass, bin-group and cell changes cost no
+       cycle.
+     - ``test=sustained`` prints ``cell_cycles`` (locked goal); every run
+       checks ``CELL_CYCLES`` at each completed window.
+   * - 3
+     - A middle-band SRAM turned to face west is 784 um tall, and the east
+       column then needs 2,835 um of a 2,780 um core.
+     - medium
+     - Middle-band SRAMs stay unrotated, pins on a channel that opens west.
+     - The floorplan check in CI (orientation and pin side of every macro).
+   * - 4
+     - The detector word cannot hold its fields: peak, mean, rate and bin
+       take 41 bits, and two 16-bit neighbours make 73.
+     - medium
+     - Neighbours as 4-bit ratios to the peak; both packings fixed in the
+       interface note.
+     - Every run compares each field of every report beat with the model.
+   * - 5
+     - Lanes in lockstep write the single-port plane store twice in one cycle;
+       stalling costs 192 cycles a cell, and late writes can land in the plane
+       being read.
+     - medium
+     - A four-entry write queue per lane, drained in turn; planes swap after
+       the queues drain.
+     - Assertions in ``tdp_plane_store`` (no overflow, no lost write, no
+       write after the swap) in every run; reports equal the model at rate
+       counts 1 and odd (``test=rates``) and 24 (``test=sustained``).
+   * - 6
+     - A core reset alone at beat 700 makes that beat beat 0, so every later
+       window straddles two radar windows.
+     - medium
+     - After ``rst_core_n``, ``s_ready`` stays low until software starts the
+       engine; the first beat taken is beat 0.
+     - ``test=reset_core``: reset in mid-window, restart, reports equal the
+       model's.
+   * - 7
+     - Configuration written while running reaches the peak search a cell
+       late, and a rate-table entry can be used half updated.
+     - medium
+     - Rate count and thresholds shadowed at window start; kernel registers
+       and the rate table writable only while idle (SLVERR otherwise).
+     - ``test=midwindow``: writes in mid-window, results checked against the
+       model with the old values.
+   * - 8
+     - Edge buses of VDD and VSS on one layer cross each other; minimum
+       jumpers drop 10.7 mV, 45% of the budget.
+     - medium
+     - Concentric buses, jumpers at four times the density minimum, explicit
+       split of the IR budget.
+     - ``signoff`` ir at the peak window, and the current-density script at
+       the jumpers and taps.
+   * - 9
+     - The phase of ``clk_cfg`` against ``clk_core`` had no budget; a 0.13 to
+       0.45 ns lag turns a +0.03 ns hold slack into -0.10 ns.
+     - medium
+     - The chip delivers ``clk_cfg`` 0 to 0.5 ns after ``clk_core``,
+       modelled as source latency in both modes.
+     - ``signoff`` timing, setup and hold between the clocks at slow and
+       fast.
+   * - 10
+     - TopMetal1 spread evenly puts only 40 um per rail over the logic, and a
+       load at mid-height drops about 30 mV against 19.2 mV.
+     - medium
+     - Most strap width over the west logic strip; 19.2 mV split 11 / 3 / 5.
+     - ``signoff`` ir at the peak window, with the drop map in ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - Stopping the engine in mid-window was undefined. If stop cut the
+       window short, the next beat would be taken as beat 0 and every later
+       window would be offset; if the search resumed after a rate-table write,
+       one window would mix old and new rates.
+     - medium
+     - Stop is a drain: the ingest completes the window it has begun, every
+       received window is searched and reported, then ``STATUS.BUSY`` falls.
+       The rate table is refused until then, and the next start begins at
+       beat 0.
+     - ``test=stop``: stop at cell 30 with part of the next window stored,
+       table writes refused during the drain, restart, reports equal the
+       model's.

@@ -1,0 +1,257 @@
+Polperro-TDP plan
+=================
+
+Polperro-TDP is the small-target detector of the marine radar processor. For
+every range cell of a 64-pulse window it evaluates a chirp-z transform at up to
+24 chirp rates and 16 zoomed Doppler bins, keeps the rate-Doppler peak of each
+cell, and at the end of the window reports the cells that pass an
+ordered-statistic threshold across range and a peak-to-mean test. It is one
+flat block, ``tdp_top``, in IHP SG13G2 at 120 MHz, with about 31,000 standard
+cells and 11 SRAM macros. What is seen at the ports and registers, and the
+arithmetic, are specified in the interface note (Polperro-TDP interface).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``tdp_ingest``
+     - Accepts one beat per cycle and writes it corner-turned into the
+       filling half through two pipeline stages, one placed toward each half.
+   * - ``tdp_pulse_buffer``
+     - Eight ``tdp_sram_512x64`` in halves A and B. Bank = range cell mod 4,
+       word = (cell div 4) x 32 + pulse div 2, word half = pulse mod 2 by the
+       bit mask. A beat writes two banks in one cycle. The search reads one
+       word (two pulses of one cell) every 8 cycles.
+   * - ``tdp_search_ctrl``
+     - Hands halves between ingest and search, steps cells, rate passes and
+       bin groups, generates the bin seeds, broadcasts samples to the lanes in
+       lockstep, shadows the window's configuration and swaps the plane store.
+   * - ``tdp_lane`` x ``LANES``
+     - One rate on one cell: 16 bins as four groups of four, 64 pulses a bin,
+       one complex multiply-accumulate per cycle. Lane ``i`` takes rates
+       ``i``, ``i + LANES`` and so on.
+   * - ``tdp_phasor_gen``
+     - The kernel recursion ``w[n+1] = cmul(w[n], c[n])``,
+       ``c[n+1] = cmul(c[n], D)``. Four bins are interleaved, so each loop
+       closes in exactly 4 cycles.
+   * - ``tdp_cmul``
+     - Three-stage complex multiply with round half up, used in the
+       recursion, the correlation and the seed generator.
+   * - ``tdp_magnitude``
+     - Accumulator to 16-bit magnitude.
+   * - ``tdp_plane_store``
+     - Two ``tdp_sram_512x16``, address = rate x 16 + bin, ping-ponged
+       between the lanes and the peak search. Each lane has a four-entry write
+       queue drained in turn, and the planes swap after the queues drain.
+   * - ``tdp_peak``
+     - Peak, mean, indices and neighbour ratios of each cell, written as one
+       detector word into ``tdp_sram_64x64``.
+   * - ``tdp_threshold``
+     - At window end, the ordered-statistic threshold across range and the
+       peak-to-mean test, one report beat per detection.
+   * - ``tdp_report_out``
+     - Registered 64-bit valid/ready output with a skid buffer.
+   * - ``tdp_axil_slave``, ``tdp_regs``
+     - AXI4-Lite slave on ``clk_cfg``; register file and rate table on
+       ``clk_core``.
+
+Throughput
+^^^^^^^^^^
+
+A lane spends 64 pulses x 16 bins = 1,024 cycles on one rate of one cell, so a
+cell takes ``1024 ceil(R / LANES)`` cycles. At 24 rates and two lanes that is
+12,288 cycles, and a window of 64 cells is searched in 786,432 cycles
+(6.55 ms). One lane would need 24,576 cycles, twice the cell-time goal, so
+``LANES`` is 2 or 3. Rate-pass, bin-group and cell changes cost no cycle,
+because two lanes meet 12,288 cycles with none to spare.
+
+The ingest fills a half in 2,048 cycles (17 us), far inside the search time, so
+at full load the second half is full long before the first is released, and
+``s_ready`` then stays low until the search of a half ends. The peak load is the
+2,048 cycles at the start of a window's search while the next window bursts in:
+every lane busy, the ingest writing two banks each cycle, and the peak search
+of the previous cell running.
+
+Memory timing
+^^^^^^^^^^^^^
+
+The 512x64 SRAM gives read data 6.42 to 6.60 ns after its clock at the slow
+corner, 6.93 ns with 5% OCV. With 0.25 ns of uncertainty and about 0.1 ns of
+flop setup, a capture flop at the macro pins on a common clock leaves
+
+    8.333 - 0.25 - 6.93 - 0.10 = 1.05 ns
+
+for the wire from the pins to the flop and clock skew. We clock the SRAMs 0.3 to
+0.6 ns ahead of the logic flops, which raises this to 1.35 to 1.65 ns, and put
+the capture flop at the pins with no logic in front. The same offset helps the
+SRAM input hold times (0.85 ns address and 1.05 ns data at slow, 0.34 and
+0.41 ns at fast); delay cells make up the rest. Address, data and mask come
+straight from flops in the pin channel.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - clock
+     - func
+     - shift
+     - notes
+   * - ``clk_core``
+     - 8.333 ns
+     - 40 ns
+     - setup uncertainty 0.25 ns, hold 0.05 ns
+   * - ``clk_cfg``
+     - 16.667 ns
+     - 40 ns
+     - generated from ``clk_core`` (divide by 2 in func, in phase in shift);
+       setup uncertainty 0.5 ns, hold 0.05 ns; source latency 0 to 0.5 ns
+
+``clk_cfg`` is divided from the same source as ``clk_core`` and is synchronous
+to it. Paths between the two are timed as ordinary single-cycle paths at the
+``clk_core`` edge spacing. There is no synchronizer and no asynchronous input.
+The chip must deliver the ``clk_cfg`` edge 0 to 0.5 ns after the coincident
+``clk_core`` edge at the block's pins, and the SDC models this as source
+latency in both modes. The two trees are balanced against each other.
+
+Timing must hold at slow (1.08 V, 125 C) with 5% OCV, and at fast
+(1.32 V, -40 C). The block is flat, so the flat timing of the block is its
+sign-off timing.
+
+Both resets are synchronous, registered at the pin and distributed by a
+pipeline. Their behaviour alone and their minimum lengths are in the interface
+note (Resets).
+
+Scan is full mux-D scan with ``sg13g2_sdfrbp_1``, eight chains on
+``scan_in[7:0]`` and ``scan_out[7:0]``, none mixing the two clock domains,
+lengths balanced within a domain and stitched by location after placement.
+``scan_en`` opens every clock gate and forces every SRAM ``A_MEN`` low. In
+``func`` it is 0 by case analysis, and in ``shift`` it is 1.
+
+Floorplan
+---------
+
+The kit's SRAMs have all their pins on one long edge, and the 512x64 macro is
+784.48 um wide and 191.34 um tall. The macros are
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - 784.48 x 191.34
+     - 1,200,798
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 2
+     - 236.80 x 191.34
+     - 90,620
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 784.48 x 64.36
+     - 50,489
+   * - total
+     - 11
+     -
+     - 1,341,907
+
+The core is a rectangle twice as tall as it is wide, sized for 53%
+utilization (standard-cell and macro area over core area at the start of
+placement). With about 0.7 mm2 of cells, the core is
+``(0.70 + 1.34) / 0.53 = 3.85 mm2``, or about 1,390 x 2,780 um. The floorplan
+script computes the outline from the synthesized netlist, and the outline is
+fixed at RTL freeze.
+
+* The eight pulse-buffer SRAMs form a column along the east edge, half A in
+  the south and half B in the north. Each half is two facing pairs, the lower
+  macro mirrored so that its pins face up, with a pin channel of about 100 um
+  between the macros of a pair. The channels open to the west. A pair is
+  ``2 x 191.34 + 100 = 483`` um tall, so a half with a 40 um gap between its
+  pairs takes about 1,006 um.
+* The plane-store and detector SRAMs sit in a middle band between the halves,
+  unrotated like the pulse buffer. The detector SRAM lies flat across the east
+  column with its own pin channel opening west, and the two plane-store SRAMs
+  sit beside it. The band needs about 400 um, so the column is about
+  ``2 x 1,006 + 400 = 2,412`` um of the 2,780 um core.
+* The west strip, ``1,390 - 784 - 2 x 20 = 566`` um wide, holds the logic. The
+  I/O registers lie along the west pins, and the lanes, peak search and
+  threshold at mid-height beside the plane store. The ingest write pipelines
+  run north and south to the pair channels, each stage under 1.4 mm.
+* Every macro has a halo of at least 20 um, and no standard cell lies over a
+  macro.
+
+A middle-band SRAM turned to face west would be 784 um tall, and the east
+column would then need 2,835 um against a 2,780 um core, so the middle band
+stays unrotated.
+
+Pins
+^^^^
+
+Every wide interface is on the west edge, in the hub's order from north to
+south: AXI4-Lite, report stream, ``clk_cfg``, ``clk_core``, sample stream.
+Bits run in ascending order southward. Reset and scan are on the south edge.
+Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+The grid is Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps; TopMetal2 belongs to the chip. Over the SRAMs the Metal5 straps cross
+their ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Each rail enters at
+six taps from the chip's TopMetal2 straps, at x = W/6, W/2 and 5W/6 on the
+north and south edges. A TopMetal1 bus along each of these edges spreads the
+tap current into the straps. The VDD and VSS buses are concentric, so the
+straps of the outer rail cross the inner bus on Metal5 jumpers with TopVia1
+arrays, sized at four times the current-density minimum so that they take at
+most 3 mV.
+
+The static IR drop limit is 2% per rail at 1.25 times the peak power. Drop
+scales with current, so the limit at the measured peak power is 1.6%
+(19.2 mV at 1.2 V). Likewise the current density in every rail, strap and via
+must stay under ``70% / 1.25 = 56%`` of the LEF limit at the measured power.
+We expect about 100 mW at peak. The worst drop is at the lanes in mid-block,
+about 1.4 mm from both tap rows. A TopMetal1 strap fed from both ends drops
+``I R / 8`` for a uniform load, so about 100 um of TopMetal1 width per rail is
+needed, most of it over the west logic strip where the current is drawn. We
+split the 19.2 mV as 11 mV in the TopMetal1 straps, 3 mV in the edge buses and
+jumpers, and 5 mV in the Metal5 straps, via stacks and Metal1 rails.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - budget
+   * - cell time at 24 rates, 2 lanes
+     - at most 12,288 cycles
+   * - placed timing, slow corner, with scan, gates, OCV, uncertainty
+     - within 5% of the period (clk_core WNS no worse than -0.42 ns) before
+       the RTL is frozen
+   * - phasor loop
+     - exactly 4 cycles, including the complex multiply and rounding
+   * - SRAM read
+     - flop at the pin, SRAM clock 0.3 to 0.6 ns early
+   * - ingest write path
+     - two pipeline stages, each under 1.4 mm
+   * - IR drop at peak power
+     - 1.6% per rail (11 mV straps, 3 mV buses and jumpers, 5 mV local)
+   * - ``clk_cfg`` against ``clk_core`` at the pins
+     - 0 to 0.5 ns lag, as source latency
+   * - current density at peak power
+     - 56% of the LEF limit
+   * - cells
+     - about 31,000 (ceiling 62,000)
