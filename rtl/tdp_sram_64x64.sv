@@ -1,0 +1,65 @@
+// Detector memory, one 64x64 kit SRAM with its pin registers.
+module tdp_sram_64x64 (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_en,
+  input  logic        write,
+  input  logic        read,
+  input  logic [5:0]  addr,
+  input  logic [63:0] data_in,
+  output logic [63:0] data_out
+);
+
+  // PIN REGISTERS
+  logic        enable_q;
+  logic        write_q;
+  logic        read_q;
+  logic [5:0]  addr_q;
+  logic [63:0] data_q;
+  logic [63:0] dout;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+      read_q   <= 1'b0;
+    end else begin
+      enable_q <= write | read;
+      write_q  <= write;
+      read_q   <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    data_q <= data_in;
+  end
+
+  // Read data leaves the macro late in the cycle, so it goes into a flop
+  // with nothing in front of it.
+  always_ff @(posedge clk) begin
+    data_out <= dout;
+  end
+
+  // MACRO
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_q & ~test_en),
+    .A_WEN       (write_q),
+    .A_REN       (read_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (data_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
