@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=build/tb
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p $BUILD/logs
+
+# BUILD
+verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j 4 \
+  --top-module tdp_tb -Mdir $BUILD/obj -o tdp_tb \
+  $(cat rtl/files.f) \
+  $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+  $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/cells/sg13g2_slgcp_1.v \
+  model/tdp_model_pkg.sv tb/tdp_stimulus_pkg.sv tb/tdp_tb.sv \
+  > $BUILD/logs/build.log 2>&1 || { tail -20 $BUILD/logs/build.log; echo "build failed"; exit 1; }
+
+# RUNS
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(sustained regs midwindow rates backpressure threshold reset_core reset_cfg reset_min reset_xfer stop)
+fi
+passed=0
+failed=0
+total=0
+for run in "${runs[@]}"; do
+  log=$BUILD/logs/$run.log
+  start=$(date +%s.%N)
+  $BUILD/obj/tdp_tb +test=$run +period_ns=8.333 > $log 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+
+  # the last line before the simulator's own closing lines decides
+  last=$(grep -v '^- ' $log | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $log; then
+    result=pass
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-14s %-5s %6.2f s  %s\n' "$run" "$result" "$seconds" "$(grep -m1 'BENCH FAIL' $log)"
+done
+printf 'total run time %.2f s\n' "$total"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
