@@ -1,0 +1,2 @@
+set mode shift
+source [file join [file dirname [info script]] tdp_top.sdc]
