@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at the slow
+corner (setup) and the fast corner (hold), with scan flops, clock gates, 5%
+derates and the specification's uncertainties, ideal clocks before the tree.
+Overflow is from the global-route estimate. DRC is not counted before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 12 12 12 12 8 14
+
+   * - run
+     - stage reached
+     - commit
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - core area (mm2)
+   * - 001
+     - synthesis
+     - b3f5f57
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 002
+     - detailed placement
+     - 6c62c52
+     - +0.012
+     - 0
+     - +0.051
+     - 8,448 congested tiles
+     - not run
+     - 4.19
+
+Records: run 001 (first synthesis and the choice of ``LANES``), run 002
+(placement at 8.333 ns).
