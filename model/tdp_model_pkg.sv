@@ -24,6 +24,8 @@ package tdp_model_pkg;
 
   typedef logic [63:0] report_queue_t[$];
 
+  // The larger functions carry no_inline_task, so that Verilator builds each
+  // of them once instead of into every caller.
   function automatic tdp_config_t reset_config();
     /* verilator no_inline_task */
     tdp_config_t config_value;
@@ -95,9 +97,10 @@ package tdp_model_pkg;
   endfunction
 
   // KERNEL
-  // The pulse loops carry unroll_disable because Verilator would otherwise
-  // unroll them into every call and the bench would take long to build.
-  // Index of w[n] for rate r and bin k in the flat kernel arrays.
+  // The pulse loops carry unroll_disable, because unrolled they make the
+  // bench slow to build.
+
+  // flat index of w[n]
   function automatic int kernel_index(int r, int k, int n);
     return (r * BINS + k) * PULSES + n;
   endfunction
@@ -279,7 +282,8 @@ package tdp_model_pkg;
 
   // DETECTION
   // The RANK-th smallest of the reference peaks, outside positions counting as 65535.
-  function automatic int reference_level(input logic [63:0] words[CELLS], input int cell_index, input logic [31:0] cfar);
+  function automatic int reference_level(input logic [63:0] words[CELLS], input int cell_index,
+                                         input logic [31:0] cfar);
     /* verilator no_inline_task */
     int nref;
     int guard;

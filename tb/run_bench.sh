@@ -7,7 +7,9 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $BUILD/logs
 
 # BUILD
-verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j 4 \
+# Optimised as the sign-off builds it, so that the run times compare.
+verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --x-initial unique --x-assign unique \
   --top-module tdp_tb -Mdir $BUILD/obj -o tdp_tb \
   $(cat rtl/files.f) \
   $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -28,11 +30,10 @@ failed=0
 total=0
 for run in "${runs[@]}"; do
   log=$BUILD/logs/$run.log
-  start=$(date +%s.%N)
   $BUILD/obj/tdp_tb +test=$run +period_ns=8.333 > $log 2>&1
   status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  total=$(echo "$total + $seconds" | bc)
+  seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $log | tail -1)
+  total=$(echo "$total + ${seconds:-0}" | bc)
 
   # the last line before the simulator's own closing lines decides
   last=$(grep -v '^- ' $log | tail -1)
@@ -43,8 +44,8 @@ for run in "${runs[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-14s %-5s %6.2f s  %s\n' "$run" "$result" "$seconds" "$(grep -m1 'BENCH FAIL' $log)"
+  printf '%-14s %-5s %6.2f s  %s\n' "$run" "$result" "${seconds:-0}" "$(grep -m1 'BENCH FAIL' $log)"
 done
-printf 'total run time %.2f s\n' "$total"
+printf 'total Verilator cpu time %.2f s\n' "$total"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

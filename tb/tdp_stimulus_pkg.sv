@@ -81,6 +81,8 @@ package tdp_stimulus_pkg;
   // WINDOWS
   // Sea clutter as a slowly turning phasor of random strength near zero
   // Doppler in every cell, white noise on both parts, and the targets on top.
+  // The pulse loops stay loops (unroll_disable) to keep the Verilator build
+  // short.
   function automatic void clutter_window(input int noise_lsb, input int clutter_lsb, input target_queue_t targets,
                                          output logic [63:0] beats[WINDOW_BEATS]);
     /* verilator no_inline_task */

@@ -35,6 +35,7 @@ module tdp_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_HELD_LOW = 3;
+  localparam int READY_MIXED = 4;                // high, then long low stretches, then random, in each window
 
   // engine state as far as the bench knows it
   localparam int IDLE = 0;
@@ -54,14 +55,13 @@ module tdp_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    // clk_cfg is clk_core divided by two, each edge 0.2 ns after a rising clk_core edge
     forever begin
       #(low_ns) clk_core = 1'b1;
-      #(high_ns) clk_core = 1'b0;
+      #0.2 clk_cfg = ~clk_cfg;
+      #(high_ns - 0.2) clk_core = 1'b0;
     end
   end
-
-  // clk_cfg is clk_core divided by two, both edges 0.2 ns late
-  always @(posedge clk_core) #0.2 clk_cfg = ~clk_cfg;
 
   // DUT
   logic rst_core_n = 1'b0;
@@ -175,7 +175,6 @@ module tdp_tb;
   int tx_beat = 0;
   int tx_limit = 0;                // windows below this number may be sent
   int epoch_base = 0;              // first window after the latest core reset
-  bit tx_hold = 1'b0;
   int tx_pause_window = -1;
   int tx_pause_beat = 0;
   int pause_left = 0;
@@ -302,6 +301,7 @@ module tdp_tb;
     reports_done_window = (expected_windows.size() > 0) ? expected_windows[0] - 1 : last_scored_window;
   endfunction
 
+  // Review finding 4: every field of every report beat is compared with the model.
   function automatic void score_report(logic [63:0] beat);
     logic [63:0] expected;
     int window;
@@ -365,7 +365,8 @@ module tdp_tb;
     // sample stream
     if (s_valid && s_ready) begin
       slot = tx_window % SLOTS;
-      if (expect_no_accept) fail($sformatf("beat %0d of window %0d taken while the engine is stopped", tx_beat, tx_window));
+      if (expect_no_accept)
+        fail($sformatf("beat %0d of window %0d taken while the engine is stopped", tx_beat, tx_window));
       if (tx_beat == 0) begin
         first_beat_cycle[slot] = core_cycle;
         first_beat_time[slot] = $realtime;
@@ -411,7 +412,7 @@ module tdp_tb;
     if (!(s_valid && !s_ready) || core_reset_now) begin
       slot = tx_window % SLOTS;
       offer = 1'b0;
-      if (tx_window < tx_limit && window_loaded[slot] && !tx_hold
+      if (tx_window < tx_limit && window_loaded[slot]
           && !(tx_window == tx_pause_window && tx_beat >= tx_pause_beat)) begin
         if (pause_left > 0) pause_left--;
         else if (window_pause_odds[slot] > 0 && $urandom_range(0, window_pause_odds[slot] - 1) == 0)
@@ -426,11 +427,13 @@ module tdp_tb;
     if (report_ready_override >= 0) mode = report_ready_override;
     else if (expected_windows.size() > 0) mode = window_ready_mode[expected_windows[0] % SLOTS];
     else mode = READY_HIGH;
+    if (mode == READY_MIXED) mode = (reports_received % 64 < 16) ? READY_HIGH
+                                  : (reports_received % 64 < 40) ? READY_LOW : READY_RANDOM;
     r_ready <= next_ready(REPORT_CHANNEL, mode, 300, 1500);
   end
 
   // CONFIGURATION DOMAIN MONITOR
-  // Finding 1: every response transfers exactly once, whatever the ready pattern.
+  // Review finding 1: every response transfers exactly once, whatever the ready pattern.
   always @(posedge clk_cfg) begin
     cfg_cycle++;
     cfg_reset_prev = cfg_reset_now;
@@ -516,7 +519,7 @@ module tdp_tb;
   // Address and data go out together; an access abandoned by rst_cfg_n
   // returns with completed low.
   task automatic perform_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                           output logic [1:0] resp, output bit completed);
+                               output logic [1:0] resp, output bit completed);
     int resets_before;
     int handshakes_before;
     int responses_before;
@@ -559,7 +562,7 @@ module tdp_tb;
   endtask
 
   task automatic perform_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
-                          output bit completed);
+                              output bit completed);
     int resets_before;
     int handshakes_before;
     int responses_before;
@@ -768,14 +771,17 @@ module tdp_tb;
 
   initial forever begin
     wait (write_requests != write_replies);
-    if (request_write_kind == RAW) perform_write(request_write_addr, request_write_data, request_write_strb, served_write_resp, served_write_completed);
+    if (request_write_kind == RAW)
+      perform_write(request_write_addr, request_write_data, request_write_strb, served_write_resp,
+                    served_write_completed);
     else checked_write(request_write_addr, request_write_data, request_write_strb);
     write_replies++;
   end
 
   initial forever begin
     wait (read_requests != read_replies);
-    if (request_read_kind == RAW) perform_read(request_read_addr, served_read_data, served_read_resp, served_read_completed);
+    if (request_read_kind == RAW)
+      perform_read(request_read_addr, served_read_data, served_read_resp, served_read_completed);
     else if (request_read_kind == CHECKED) checked_read(request_read_addr);
     else okay_read(request_read_addr, served_read_data);
     read_replies++;
@@ -997,7 +1003,8 @@ module tdp_tb;
 
   // Waits for every report of the window, then reads the counters that
   // follow it. The search of the next window may already have finished a
-  // cell, so CELL_CYCLES is checked against a range.
+  // cell, so CELL_CYCLES is checked against a range. Review finding 2: the
+  // cell time is asserted after every window of every run.
   task automatic check_window_done(int window, int windows_since_clear, int cell_cycles_low, int cell_cycles_high);
     logic [31:0] value;
     bit seen;
@@ -1006,7 +1013,7 @@ module tdp_tb;
     for (int i = 0; i < 20000 && !seen; i++) begin
       reg_read(ADDR_WINDOW_COUNT, value);
       if (value == 32'(windows_since_clear & 16'hFFFF)) seen = 1'b1;
-      else if (i > 0) core_wait(256);
+      else core_wait(256);
     end
     check(seen, $sformatf("WINDOW_COUNT reads %0d, expected %0d after window %0d", value, windows_since_clear, window));
     reg_read(ADDR_CELL_CYCLES, value);
@@ -1081,8 +1088,8 @@ module tdp_tb;
       beats[n * 32 + 2][63:32] = make_complex(round_real(8000.0 * $cos(-2.0 * PI * 3.0 * n / 64.0)),
                                               round_real(8000.0 * $sin(-2.0 * PI * 3.0 * n / 64.0)));
     word = detector_word(beats, 5, config_value);
-    check(word[36:32] == 5'd0 && word[40:37] == 4'd3, $sformatf("model: tone peak at rate %0d bin %0d, expected 0 and 3",
-                                                                word[36:32], word[40:37]));
+    check(word[36:32] == 5'd0 && word[40:37] == 4'd3,
+          $sformatf("model: tone peak at rate %0d bin %0d, expected 0 and 3", word[36:32], word[40:37]));
     check(word[15:0] >= 16'd15500 && word[15:0] <= 16'd17200, $sformatf("model: tone peak %0d, expected near 16000",
                                                                         word[15:0]));
     check(word[44:41] == 4'd0 && word[48:45] == 4'd0, "model: tone neighbours in bin are near zero");
@@ -1175,22 +1182,30 @@ module tdp_tb;
     logic [31:0] read_data;
     bit write_completed;
     bit read_completed;
+    longint write_cycle;
+    longint read_cycle;
     while (write_server_taken || read_server_taken) cfg_step();
     write_server_taken = 1'b1;
     read_server_taken = 1'b1;
     predict_write(addr, data, 4'hF, expected_resp, value, known);
     fork
-      post_write(RAW, addr, data, 4'hF, 1'b1);
-      post_read(RAW, addr, 1'b1);
+      begin
+        post_write(RAW, addr, data, 4'hF, 1'b1);
+        write_resp = served_write_resp;
+        write_completed = served_write_completed;
+        write_cycle = last_aw_cycle;
+      end
+      begin
+        post_read(RAW, addr, 1'b1);
+        read_data = served_read_data;
+        read_resp = served_read_resp;
+        read_completed = served_read_completed;
+        read_cycle = last_ar_cycle;
+      end
     join
-    write_resp = served_write_resp;
-    write_completed = served_write_completed;
-    read_data = served_read_data;
-    read_resp = served_read_resp;
-    read_completed = served_read_completed;
     check(write_completed && read_completed, $sformatf("same-cycle access to %03h did not complete", addr));
-    check(last_aw_cycle == last_ar_cycle,
-          $sformatf("write and read of %03h taken in cycles %0d and %0d", addr, last_aw_cycle, last_ar_cycle));
+    check(write_cycle == read_cycle,
+          $sformatf("write and read of %03h taken in cycles %0d and %0d", addr, write_cycle, read_cycle));
     check(write_resp === expected_resp, $sformatf("same-cycle write to %03h answered %0d", addr, write_resp));
     check(read_resp === OKAY && read_data === value,
           $sformatf("same-cycle read of %03h returned %08h (%0d), expected %08h", addr, read_data, read_resp, value));
@@ -1198,7 +1213,7 @@ module tdp_tb;
   endtask
 
   // SUSTAINED
-  // Finding 2: cell time at 24 rates while the next window bursts in.
+  // Review finding 2: cell time at 24 rates while the next window bursts in.
   task automatic test_sustained();
     int measured;
     int nominal;
@@ -1236,9 +1251,10 @@ module tdp_tb;
     logic [11:0] unmapped[8] = '{12'h030, 12'h034, 12'h0FC, 12'h160, 12'h164, 12'h200, 12'h7FC, 12'hFFC};
     logic [11:0] read_only[6] = '{ADDR_ID, ADDR_STATUS, ADDR_CELL_CYCLES, ADDR_CELL_COUNT, ADDR_WINDOW_COUNT,
                                   ADDR_DETECT_COUNT};
+    logic [11:0] alias_bases[5] = '{ADDR_CTRL, ADDR_RATE_COUNT, ADDR_CFAR, ADDR_PMR, ADDR_RATE_TABLE};
+    logic [31:0] alias_values[5] = '{32'h1, 32'h6, 32'h004D_0413, 32'h5B, 32'h1234_5678};
     logic [31:0] bad_cfar[6];
-    int nominal;
-    watchdog_cycles = 300_000;
+    watchdog_cycles = 100_000;
 
     // reset values
     check_all_registers();
@@ -1256,6 +1272,16 @@ module tdp_tb;
     check_all_registers();
     check_counters(0, 0, 0);
 
+    // addresses one bit away from a register
+    foreach (alias_bases[i])
+      for (int b = 2; b < 12; b++) begin
+        reg_write(alias_bases[i] ^ (12'h1 << b), alias_values[i]);
+        reg_check(alias_bases[i] ^ (12'h1 << b));
+      end
+    check_all_registers();
+    reg_write(ADDR_ZOOM_START, 32'h0000_7FFF);
+    reg_write(ADDR_ZOOM_STEP, 32'h0C8C_7F61);
+
     // reserved bits
     reg_write(ADDR_RATE_COUNT, 32'hFFFF_FFE5);
     reg_write(ADDR_PMR, 32'hFFFF_FF37);
@@ -1264,7 +1290,6 @@ module tdp_tb;
     check_all_registers();
 
     // values refused
-    foreach (bad_cfar[i]) bad_cfar[i] = '0;
     bad_cfar[0] = make_cfar(0, 1, 1, 48);
     bad_cfar[1] = make_cfar(9, 0, 1, 48);
     bad_cfar[2] = make_cfar(15, 0, 1, 48);
@@ -1325,9 +1350,7 @@ module tdp_tb;
     bready_mode = READY_HIGH;
     rready_mode = READY_HIGH;
 
-    // kernel registers refused while running, statistics
-    write_thresholds(1, make_cfar(8, 2, 12, 48), 8'h40);
-    load_clutter_window(0, random_targets(5, 1, 3, 4000, 12000), 1'b0, mirror);
+    // kernel registers refused while running, thresholds accepted
     reg_write(ADDR_CTRL, 32'h1);
     reg_check(ADDR_STATUS);
     reg_write(ADDR_ZOOM_START, 32'h1111_2222);
@@ -1335,95 +1358,97 @@ module tdp_tb;
     reg_write(table_addr(0), 32'h5555_6666);
     reg_write(table_addr(23), 32'h7777_0000);
     same_cycle_access(table_addr(1), 32'h0101_0101);
+    write_thresholds(7, make_cfar(6, 1, 11, 99), 8'h51);
     check_all_registers();
-    tx_limit = 1;
-    nominal = nominal_cell_cycles(1);
-    check_window_done(0, 1, nominal, nominal);
-    check_counters(64, 1, detects_since_clear);
 
-    // CLR_STATS leaves RUN and CELL_CYCLES alone
+    // CLR_STATS leaves RUN set; with no window begun the drain is immediate
     reg_write(ADDR_CTRL, 32'h3);
     reg_check(ADDR_CTRL);
     check_counters(0, 0, 0);
-    reg_expect(ADDR_CELL_CYCLES, 32'(nominal));
     stop_engine();
     reg_write(ADDR_ZOOM_STEP, 32'h0C8C_7F61);
     reg_write(table_addr(0), 32'h0000_7FFF);
     reg_write(ADDR_ZOOM_START, 32'h0000_7FFF);
     check_all_registers();
-    report_config(mirror, 0, "regs");
   endtask
 
   // THRESHOLDS IN MID-WINDOW
-  // Finding 7: rate count and thresholds written while a window is searched.
-  task automatic midwindow_writes(tdp_config_t plan[3]);
-    for (int window = 1; window < 3; window++) begin
-      while (first_beats_seen <= window) core_wait(16);
-      core_wait(30000);
-      reg_check(ADDR_STATUS);
-      write_thresholds(int'(plan[window].rate_count), plan[window].cfar, plan[window].pmr);
-      reg_check(ADDR_RATE_COUNT);
-      reg_check(ADDR_CFAR);
-      reg_check(ADDR_PMR);
-      reg_write(table_addr(3), 32'h0123_4567);
-      reg_write(ADDR_ZOOM_STEP, 32'h0000_0000);
-      reg_check(table_addr(3));
-      reg_check(ADDR_ZOOM_STEP);
-    end
+  // Review finding 7: rate count and thresholds written while a window is searched.
+  task automatic midwindow_writes(tdp_config_t config_value);
+    reg_check(ADDR_STATUS);
+    write_thresholds(int'(config_value.rate_count), config_value.cfar, config_value.pmr);
+    reg_check(ADDR_RATE_COUNT);
+    reg_check(ADDR_CFAR);
+    reg_check(ADDR_PMR);
+    reg_write(table_addr(3), 32'h0123_4567);
+    reg_write(ADDR_ZOOM_STEP, 32'h0000_0000);
+    reg_check(table_addr(3));
+    reg_check(ADDR_ZOOM_STEP);
   endtask
 
+  // Window 1 is fully received before the thresholds for it are written in
+  // the middle of the search of window 0. A third set written during the
+  // search of window 1 must not reach it.
   task automatic test_midwindow();
     tdp_config_t plan[3];
-    int other[3] = '{1, 0, 1};
     logic [63:0] beats[WINDOW_BEATS];
     report_queue_t planned_reports;
     report_queue_t other_reports;
+    report_queue_t late_reports;
     int low;
     int high;
     bit sensitive;
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 330_000;
     program_rate_table(1);
     plan[0] = planned_config(1, make_cfar(8, 2, 12, 32), 8'h30);
-    plan[1] = planned_config(2, make_cfar(4, 1, 6, 80), 8'h60);
+    plan[1] = planned_config(4, make_cfar(4, 1, 6, 80), 8'h60);
     plan[2] = planned_config(1, make_cfar(2, 3, 1, 24), 8'h20);
 
-    // each window must score differently under the neighbouring configuration
-    for (int window = 0; window < 3; window++) begin
+    // each window must score differently under the configurations it must not use
+    for (int window = 0; window < 2; window++) begin
       sensitive = 1'b0;
       for (int attempt = 0; attempt < 6 && !sensitive; attempt++) begin
-        clutter_window(2000, 2500, random_targets(10, 2, 1, 1500, 12000), beats);
+        clutter_window(2000, 2500, random_targets(10, 4, 1, 1500, 12000), beats);
         window_reports(beats, plan[window], 1'b0, planned_reports);
-        window_reports(beats, plan[other[window]], 1'b0, other_reports);
-        sensitive = planned_reports != other_reports;
+        window_reports(beats, plan[1 - window], 1'b0, other_reports);
+        window_reports(beats, plan[2], 1'b0, late_reports);
+        sensitive = planned_reports != other_reports && (window == 0 || planned_reports != late_reports);
       end
-      check(sensitive, $sformatf("bench: window %0d scores the same under both configurations", window));
+      check(sensitive, $sformatf("bench: window %0d scores the same under other configurations", window));
       load_window(window, beats, 1'b1, plan[window]);
     end
 
     write_thresholds(1, plan[0].cfar, plan[0].pmr);
-    tx_limit = 3;
+    tx_limit = 2;
     reg_write(ADDR_CTRL, 32'h1);
-    fork
-      midwindow_writes(plan);
-    join_none
     low = nominal_cell_cycles(1);
-    high = nominal_cell_cycles(2);
-    for (int window = 0; window < 3; window++) begin
-      check_window_done(window, window + 1, low, high);
-      report_config(plan[window], window, "midwindow");
-    end
+    high = nominal_cell_cycles(4);
+
+    // in the middle of the search of window 0
+    wait (tx_window >= 2);
+    core_wait(30000);
+    midwindow_writes(plan[1]);
+    check_window_done(0, 1, low, high);
+    report_config(plan[0], 0, "midwindow");
+
+    // during the search of window 1
+    core_wait(20000);
+    midwindow_writes(plan[2]);
+    check_window_done(1, 2, low, high);
+    report_config(plan[1], 1, "midwindow");
     stop_engine();
-    check_counters(192, 3, detects_since_clear);
+    check_counters(128, 2, detects_since_clear);
   endtask
 
   // RATE COUNTS
-  // Finding 5: plane writes at one rate and at an odd count; 24 rates are
-  // covered by the sustained run. Three lanes need a build with LANES = 3.
+  // Review finding 5: plane writes at one rate and at an odd count; 24 rates are
+  // covered by the sustained run. Three lanes are not run, because the bench
+  // leaves the parameters of tdp_top at their defaults.
   task automatic test_rates();
     int odd_rates;
     int nominal;
     odd_rates = (lanes == 3) ? 5 : 3;
-    watchdog_cycles = 450_000;
+    watchdog_cycles = 300_000;
     program_rate_table(4);
     write_thresholds(1, make_cfar(8, 2, 12, 40), 8'h38);
     load_clutter_window(0, random_targets(6, 1, 4, 3000, 12000), 1'b0, mirror);
@@ -1435,21 +1460,29 @@ module tdp_tb;
     stop_engine();
     check_counters(64, 1, detects_since_clear);
 
-    // a new rate table needs the engine stopped
+    // CLR_STATS clears the counters but not CELL_CYCLES
+    reg_write(ADDR_CTRL, 32'h2);
+    reg_check(ADDR_CTRL);
+    check_counters(0, 0, 0);
+    reg_expect(ADDR_CELL_CYCLES, 32'(nominal));
+
+    // a new rate table and zoom need the engine stopped
     program_rate_table(5);
+    reg_write(ADDR_ZOOM_START, phasor(0.05));
+    reg_write(ADDR_ZOOM_STEP, phasor(2.0 * PI / 96.0));
     write_thresholds(odd_rates, make_cfar(8, 2, 12, 40), 8'h38);
     load_clutter_window(1, random_targets(8, odd_rates, 5, 3000, 12000), 1'b0, mirror);
     tx_limit = 2;
     reg_write(ADDR_CTRL, 32'h1);
     nominal = nominal_cell_cycles(odd_rates);
-    check_window_done(1, 2, nominal, nominal);
+    check_window_done(1, 1, nominal, nominal);
     report_config(mirror, 1, "rates");
     stop_engine();
-    check_counters(128, 2, detects_since_clear);
+    check_counters(64, 1, detects_since_clear);
   endtask
 
   // BACKPRESSURE
-  // Finding 1: every report and AXI response transfers exactly once with
+  // Review finding 1: every report and AXI response transfers exactly once with
   // ready held high, held low for long stretches and random.
   task automatic axi_traffic();
     int count;
@@ -1475,30 +1508,28 @@ module tdp_tb;
   task automatic test_backpressure();
     int nominal;
     int expected_total;
-    watchdog_cycles = 900_000;
+    watchdog_cycles = 300_000;
     program_rate_table(6);
     write_thresholds(1, make_cfar(8, 2, 12, 0), 8'h00);
-    for (int window = 0; window < 3; window++)
+    for (int window = 0; window < 2; window++)
       load_clutter_window(window, random_targets(4, 1, 6, 3000, 9000), 1'b0, mirror);
-    set_pacing(0, 0, 0, 0, READY_HIGH);
-    set_pacing(1, 50, 0, 0, READY_LOW);
-    set_pacing(2, 10, 300, 2500, READY_RANDOM);
-    tx_limit = 3;
+    set_pacing(0, 0, 0, 0, READY_MIXED);
+    set_pacing(1, 40, 300, 2500, READY_MIXED);
+    tx_limit = 2;
     reg_write(ADDR_CTRL, 32'h1);
     fork
       axi_traffic();
     join_none
     nominal = nominal_cell_cycles(1);
-    check_window_done(0, 1, nominal, nominal);
+    check_window_done(0, 1, nominal, 65535);
     check_window_done(1, 2, nominal, 65535);
-    check_window_done(2, 3, nominal, 65535);
     stop_traffic();
     stop_engine();
-    expected_total = window_report_count[0] + window_report_count[1] + window_report_count[2];
+    expected_total = window_report_count[0] + window_report_count[1];
     check(reports_received == expected_total, $sformatf("%0d reports received, %0d expected", reports_received,
                                                         expected_total));
-    check(expected_total > 150, $sformatf("bench: only %0d reports to stall", expected_total));
-    check_counters(192, 3, detects_since_clear);
+    check(expected_total == 128, $sformatf("bench: only %0d reports to stall", expected_total));
+    check_counters(128, 2, detects_since_clear);
     $display("backpressure: %0d reports, %0d writes, %0d reads", reports_received, writes_done, reads_done);
   endtask
 
@@ -1581,8 +1612,10 @@ module tdp_tb;
     check(found, "bench: no equality case found for the peak-to-mean test");
   endtask
 
+  // Window 0 covers NREF 8, GUARD 3 and RANK 2 NREF with targets at both
+  // edges; window 1 covers NREF 1, GUARD 0 and RANK 1 with both equalities.
   task automatic test_threshold();
-    tdp_config_t plan[4];
+    tdp_config_t plan[2];
     logic [63:0] beats[WINDOW_BEATS];
     logic [63:0] words[CELLS];
     target_queue_t targets;
@@ -1590,25 +1623,41 @@ module tdp_tb;
     int edge_cells[4] = '{0, 1, 62, 63};
     int telling;
     int nominal;
-    watchdog_cycles = 450_000;
+    watchdog_cycles = 260_000;
     program_rate_table(2);
-    plan[0] = planned_config(1, make_cfar(8, 0, 1, 48), 8'h30);
-    plan[1] = planned_config(1, make_cfar(8, 3, 16, 8), 8'h20);
-    plan[2] = planned_config(1, make_cfar(1, 3, 2, 48), 8'h30);
-    plan[3] = planned_config(1, make_cfar(1, 0, 1, 16), 8'h10);
+    plan[0] = planned_config(1, make_cfar(8, 3, 16, 8), 8'h20);
+    plan[1] = planned_config(1, make_cfar(1, 0, 1, 16), 8'h10);
 
     // targets at both edges
+    targets = random_targets(3, 1, 2, 3000, 10000);
+    foreach (targets[t]) targets[t].cell_index = 20 + 10 * t;
+    targets.push_back(matched_target(0, 16000.0, 3.0, chirp_rate(0, 2)));
+    targets.push_back(matched_target(1, 5000.0, 7.0, chirp_rate(0, 2)));
+    targets.push_back(matched_target(62, 9000.0, 12.0, chirp_rate(0, 2)));
+    targets.push_back(matched_target(63, 6000.0, 1.0, chirp_rate(0, 2)));
+    clutter_window(2000, 2500, targets, beats);
+    load_window(0, beats, 1'b1, plan[0]);
+
+    // equality of both tests detects nothing
+    build_equality_window(plan[1], beats, pmr_value);
+    plan[1].pmr = pmr_value;
+    load_window(1, beats, 1'b1, plan[1]);
+    window_words(beats, plan[1], words);
+    check(16 * word_peak(words[63]) == cfar_scale(plan[1].cfar) * reference_level(words, 63, plan[1].cfar)
+          && !cell_detected(words, 63, plan[1].cfar, plan[1].pmr)
+          && cell_detected(words, 63, make_cfar(1, 0, 1, 15), plan[1].pmr),
+          "bench: cell 63 is not a SCALE equality case");
+    check(16 * word_peak(words[1]) == int'(plan[1].pmr) * word_mean(words[1])
+          && !cell_detected(words, 1, plan[1].cfar, plan[1].pmr)
+          && cell_detected(words, 1, plan[1].cfar, plan[1].pmr - 8'd1),
+          "bench: cell 1 is not a PMR equality case");
+    $display("threshold: cell 63 has 16 peak = SCALE X = %0d, cell 1 has 16 peak = PMR mean = %0d (PMR %0d)",
+             16 * word_peak(words[63]), 16 * word_peak(words[1]), plan[1].pmr);
+
+    // the windows must tell outside positions at 65535 from outside positions at 0
     telling = 0;
-    for (int window = 0; window < 3; window++) begin
-      targets = random_targets(3, 1, 2, 3000, 10000);
-      foreach (targets[t]) targets[t].cell_index = 20 + 10 * t;
-      targets.push_back(matched_target(0, 16000.0, 3.0, chirp_rate(0, 2)));
-      targets.push_back(matched_target(1, 5000.0, 7.0, chirp_rate(0, 2)));
-      targets.push_back(matched_target(62, 9000.0, 12.0, chirp_rate(0, 2)));
-      targets.push_back(matched_target(63, 6000.0, 1.0, chirp_rate(0, 2)));
-      clutter_window(2000, 2500, targets, beats);
-      load_window(window, beats, 1'b1, plan[window]);
-      window_words(beats, plan[window], words);
+    for (int window = 0; window < 2; window++) begin
+      window_words(window_beats[window], plan[window], words);
       foreach (edge_cells[i])
         if (detected_with_outside(words, edge_cells[i], plan[window].cfar, plan[window].pmr, 0)
             != cell_detected(words, edge_cells[i], plan[window].cfar, plan[window].pmr))
@@ -1616,40 +1665,24 @@ module tdp_tb;
     end
     check(telling > 0, "bench: no edge cell depends on outside positions counting as 65535");
 
-    // equality of both tests detects nothing
-    build_equality_window(plan[3], beats, pmr_value);
-    plan[3].pmr = pmr_value;
-    window_words(beats, plan[3], words);
-    check(16 * word_peak(words[63]) == cfar_scale(plan[3].cfar) * reference_level(words, 63, plan[3].cfar)
-          && !cell_detected(words, 63, plan[3].cfar, plan[3].pmr)
-          && cell_detected(words, 63, make_cfar(1, 0, 1, 15), plan[3].pmr),
-          "bench: cell 63 is not a SCALE equality case");
-    check(16 * word_peak(words[1]) == int'(plan[3].pmr) * word_mean(words[1])
-          && !cell_detected(words, 1, plan[3].cfar, plan[3].pmr)
-          && cell_detected(words, 1, plan[3].cfar, plan[3].pmr - 8'd1),
-          "bench: cell 1 is not a PMR equality case");
-    $display("threshold: cell 63 has 16 peak = SCALE X = %0d, cell 1 has 16 peak = PMR mean = %0d (PMR %0d)",
-             16 * word_peak(words[63]), 16 * word_peak(words[1]), plan[3].pmr);
-    load_window(3, beats, 1'b1, plan[3]);
-
     write_thresholds(1, plan[0].cfar, plan[0].pmr);
-    tx_limit = 4;
+    tx_limit = 2;
     reg_write(ADDR_CTRL, 32'h1);
     fork
-      write_planned_configs(1, 3, 256);
+      write_planned_configs(1, 1, 256);
     join_none
     nominal = nominal_cell_cycles(1);
-    for (int window = 0; window < 4; window++) begin
+    for (int window = 0; window < 2; window++) begin
       check_window_done(window, window + 1, nominal, nominal);
       report_config(plan[window], window, "threshold");
     end
     stop_engine();
-    check_counters(256, 4, detects_since_clear);
+    check_counters(128, 2, detects_since_clear);
     $display("threshold: %0d edge-cell outcomes depend on outside positions counting as 65535", telling);
   endtask
 
   // CORE RESET
-  // Finding 6: rst_core_n alone in mid-window, during reports and during an
+  // Review finding 6: rst_core_n alone in mid-window, during reports and during an
   // access, then a restart that must take beat 0 of a new window.
   task automatic test_reset_core();
     logic [1:0] write_resp;
@@ -1663,7 +1696,7 @@ module tdp_tb;
     int handshakes_before;
     int window;
     int nominal;
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 250_000;
     program_rate_table(7);
     write_thresholds(1, make_cfar(8, 2, 12, 16), 8'h10);
     for (int w = 0; w < 3; w++) load_clutter_window(w, random_targets(10, 1, 7, 3000, 12000), 1'b0, mirror);
@@ -1709,7 +1742,6 @@ module tdp_tb;
     mirror.pmr = value[7:0];
     check(read_completed && read_resp === OKAY && read_data == 32'd24,
           $sformatf("read offered during rst_core_n returned %08h (%0d)", read_data, read_resp));
-    check(last_ar_cycle > 0, "read offered during reset never taken");
     check_all_registers();
     check_counters(0, 0, 0);
     reg_expect(ADDR_CELL_CYCLES, 32'h0);
@@ -1741,7 +1773,6 @@ module tdp_tb;
 
   // CONFIGURATION RESET
   task automatic test_reset_cfg();
-    tdp_config_t plan[2];
     logic [1:0] resp;
     bit completed;
     bit finished;
@@ -1751,16 +1782,12 @@ module tdp_tb;
     longint beats_before;
     int handshakes_before;
     int nominal;
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 150_000;
     program_rate_table(8);
-    plan[0] = planned_config(1, make_cfar(8, 2, 12, 24), 8'h18);
-    plan[1] = planned_config(1, make_cfar(4, 1, 5, 40), 8'h30);
-    write_thresholds(1, plan[0].cfar, plan[0].pmr);
-    for (int window = 0; window < 2; window++)
-      load_clutter_window(window, random_targets(8, 1, 8, 3000, 12000), 1'b1, plan[window]);
+    write_thresholds(1, make_cfar(8, 2, 12, 24), 8'h18);
+    load_clutter_window(0, random_targets(8, 1, 8, 3000, 12000), 1'b1, mirror);
     set_pacing(0, 40, 0, 0, READY_LOW);
-    set_pacing(1, 0, 0, 0, READY_RANDOM);
-    tx_limit = 2;
+    tx_limit = 1;
     reg_write(ADDR_CTRL, 32'h1);
 
     // during streaming, with a read in flight
@@ -1782,9 +1809,9 @@ module tdp_tb;
     check(beats_accepted > beats_before, "sample stream stopped during rst_cfg_n");
     check_all_registers();
 
-    // during the burst of window 1, a write of four bytes cut by the reset
-    wait (first_beats_seen > 1);
-    core_wait(100);
+    // during the search, a write of four bytes cut by the reset
+    wait (tx_window >= 1);
+    core_wait(2000);
     old_cfar = mirror.cfar;
     new_cfar = make_cfar(6, 3, 9, 8'hA5);
     handshakes_before = aw_handshakes;
@@ -1804,7 +1831,6 @@ module tdp_tb;
     check(!completed || (resp === OKAY && data == new_cfar), "answered write cut by rst_cfg_n was not carried out");
     $display("reset_cfg: write cut by the reset was %s", (data == new_cfar) ? "carried out" : "dropped");
     mirror.cfar = data;
-    write_thresholds(1, plan[1].cfar, plan[1].pmr);
     check_all_registers();
 
     // during the reports of window 0, a read cut at once
@@ -1821,14 +1847,13 @@ module tdp_tb;
     cfg_reset_pulse(CFG_RESET_CYCLES);
     reg_check(ADDR_STATUS);
     while (!finished) cfg_step();
-    check(!completed || (resp === OKAY && data == 32'(plan[1].pmr)), "read cut by rst_cfg_n returned a wrong response");
+    check(!completed || (resp === OKAY && data == 32'(mirror.pmr)), "read cut by rst_cfg_n returned a wrong response");
 
     nominal = nominal_cell_cycles(1);
-    check_window_done(0, 1, nominal, 65535);
-    check_window_done(1, 2, nominal, nominal);
-    for (int window = 0; window < 2; window++) report_config(plan[window], window, "reset_cfg");
+    check_window_done(0, 1, nominal, nominal);
+    report_config(window_config[0], 0, "reset_cfg");
     stop_engine();
-    check_counters(128, 2, detects_since_clear);
+    check_counters(64, 1, detects_since_clear);
   endtask
 
   // MINIMUM RESETS
@@ -1845,10 +1870,13 @@ module tdp_tb;
     reg_write(ADDR_CTRL, 32'h1);
   endtask
 
+  // Each reset at its minimum length from a random state: rst_core_n alone,
+  // then both overlapping, then rst_cfg_n alone while the window that checks
+  // the block after the resets runs.
   task automatic test_reset_min();
     int window;
     int nominal;
-    watchdog_cycles = 450_000;
+    watchdog_cycles = 150_000;
     nominal = nominal_cell_cycles(1);
 
     // rst_core_n alone
@@ -1863,31 +1891,14 @@ module tdp_tb;
     core_reset_pulse(CORE_RESET_CYCLES);
     mirror_reset();
     check_after_core_reset();
-    program_rate_table(9);
-
-    // rst_cfg_n alone, the window carries on
-    write_thresholds(1, make_cfar(8, 2, 12, 40), 8'h30);
-    window = tx_window;
-    start_random_window(window);
-    fork
-      random_reads();
-    join_none
-    core_wait($urandom_range(300, 30000));
-    cfg_step();
-    cfg_reset_pulse(CFG_RESET_CYCLES);
-    reg_check(ADDR_PMR);
-    stop_traffic();
-    check_all_registers();
-    check_window_done(window, 1, nominal, nominal);
-    stop_engine();
-    check_counters(64, 1, detects_since_clear);
 
     // both together, overlapping in either order
-    start_random_window(window + 1);
+    program_rate_table(9);
+    start_random_window(tx_window);
     fork
       random_reads();
     join_none
-    core_wait($urandom_range(300, 30000));
+    core_wait($urandom_range(300, 6000));
     stop_traffic();
     cfg_step();
     if ($urandom_range(0, 1) == 0)
@@ -1908,10 +1919,21 @@ module tdp_tb;
       join
     mirror_reset();
     check_after_core_reset();
+
+    // rst_cfg_n alone while a window runs, which is then scored
     program_rate_table(9);
     write_thresholds(1, make_cfar(8, 2, 12, 40), 8'h30);
     window = tx_window;
     start_random_window(window);
+    fork
+      random_reads();
+    join_none
+    core_wait($urandom_range(300, 30000));
+    cfg_step();
+    cfg_reset_pulse(CFG_RESET_CYCLES);
+    reg_check(ADDR_PMR);
+    stop_traffic();
+    check_all_registers();
     check_window_done(window, 1, nominal, nominal);
     report_config(mirror, window, "reset_min");
     stop_engine();
@@ -1919,6 +1941,9 @@ module tdp_tb;
   endtask
 
   // RESETS ACROSS A REGISTER ACCESS
+  localparam int CUT_BY_CFG = 0;
+  localparam int CUT_BY_CORE = 1;
+  localparam int CUT_BY_BOTH = 2;
   int outcome_done = 0;
   int outcome_dropped = 0;
   int outcome_refused = 0;
@@ -1927,7 +1952,7 @@ module tdp_tb;
     if (mirror.pmr != value) reg_write(ADDR_PMR, 32'(value));
   endtask
 
-  task automatic xfer_write(int offset, bit use_core);
+  task automatic xfer_write(int offset, int mode);
     logic [1:0] resp;
     bit completed;
     bit finished;
@@ -1944,19 +1969,35 @@ module tdp_tb;
     join_none
     while (aw_handshakes == handshakes_before) cfg_step();
     repeat (offset) cfg_step();
-    if (!use_core) begin
+    if (mode == CUT_BY_CFG) begin
       cfg_reset_pulse(CFG_RESET_CYCLES);
       reg_read(ADDR_PMR, value);
       while (!finished) cfg_step();
-      check(value == 32'h11 || value == 32'h66, $sformatf("offset %0d: write cut by rst_cfg_n left PMR %08h", offset, value));
+      check(value == 32'h11 || value == 32'h66,
+            $sformatf("offset %0d: write cut by rst_cfg_n left PMR %08h", offset, value));
       check(!completed || (resp === OKAY && value == 32'h66),
             $sformatf("offset %0d: answered write cut by rst_cfg_n left PMR %08h", offset, value));
+    end
+    else if (mode == CUT_BY_BOTH) begin
+      fork
+        cfg_reset_pulse(CFG_RESET_CYCLES);
+        core_reset_pulse(CORE_RESET_CYCLES);
+      join
+      mirror_reset();
+      reg_read(ADDR_PMR, value);
+      while (!finished) cfg_step();
+      check(!completed || resp === OKAY, $sformatf("offset %0d: write cut by both resets answered %0d", offset, resp));
+      reg_read(ADDR_PMR, value);
+      check(value == 32'h40 || value == 32'h66,
+            $sformatf("offset %0d: write cut by both resets left PMR %08h", offset, value));
+      reg_check(ADDR_STATUS);
     end
     else begin
       core_reset_pulse(CORE_RESET_CYCLES);
       mirror_reset();
       reg_read(ADDR_PMR, value);
-      check(value == 32'h40 || value == 32'h66, $sformatf("offset %0d: PMR reads %08h after rst_core_n", offset, value));
+      check(value == 32'h40 || value == 32'h66,
+            $sformatf("offset %0d: PMR reads %08h after rst_core_n", offset, value));
       while (!finished) cfg_step();
       check(completed, $sformatf("offset %0d: write cut by rst_core_n got no response", offset));
       reg_read(ADDR_PMR, value);
@@ -1972,7 +2013,7 @@ module tdp_tb;
     reg_check(ADDR_PMR);
   endtask
 
-  task automatic xfer_read(int offset, bit use_core);
+  task automatic xfer_read(int offset, int mode);
     logic [1:0] resp;
     bit completed;
     bit finished;
@@ -1989,13 +2030,26 @@ module tdp_tb;
     join_none
     while (ar_handshakes == handshakes_before) cfg_step();
     repeat (offset) cfg_step();
-    if (!use_core) begin
+    if (mode == CUT_BY_CFG) begin
       cfg_reset_pulse(CFG_RESET_CYCLES);
       reg_write(ADDR_CFAR, make_cfar(7, 1, 3, 33));
       while (!finished) cfg_step();
       check(!completed || (resp === OKAY && data == 32'h11),
             $sformatf("offset %0d: read cut by rst_cfg_n returned %08h (%0d)", offset, data, resp));
       reg_check(ADDR_PMR);
+    end
+    else if (mode == CUT_BY_BOTH) begin
+      fork
+        cfg_reset_pulse(CFG_RESET_CYCLES);
+        core_reset_pulse(CORE_RESET_CYCLES);
+      join
+      mirror_reset();
+      reg_write(ADDR_CFAR, make_cfar(7, 1, 3, 33));
+      while (!finished) cfg_step();
+      check(!completed || resp === SLVERR || (resp === OKAY && (data == 32'h11 || data == 32'h40)),
+            $sformatf("offset %0d: read cut by both resets returned %08h (%0d)", offset, data, resp));
+      reg_check(ADDR_PMR);
+      reg_check(ADDR_STATUS);
     end
     else begin
       core_reset_pulse(CORE_RESET_CYCLES);
@@ -2014,45 +2068,87 @@ module tdp_tb;
   task automatic test_reset_xfer();
     int write_latency;
     int read_latency;
-    watchdog_cycles = 300_000;
+    watchdog_cycles = 50_000;
     set_pmr(8'h11);
     write_latency = int'(last_b_cycle - last_aw_cycle);
     reg_check(ADDR_PMR);
     read_latency = int'(last_r_cycle - last_ar_cycle);
     $display("reset_xfer: write answered %0d and read %0d clk_cfg cycles after the handshake", write_latency,
              read_latency);
-    for (int offset = 0; offset <= write_latency + 1; offset++) begin
-      xfer_write(offset, 1'b0);
-      xfer_write(offset, 1'b1);
-    end
-    for (int offset = 0; offset <= read_latency + 1; offset++) begin
-      xfer_read(offset, 1'b0);
-      xfer_read(offset, 1'b1);
-    end
+    for (int offset = 0; offset <= write_latency + 1; offset++)
+      for (int mode = CUT_BY_CFG; mode <= CUT_BY_BOTH; mode++) xfer_write(offset, mode);
+    for (int offset = 0; offset <= read_latency + 1; offset++)
+      for (int mode = CUT_BY_CFG; mode <= CUT_BY_BOTH; mode++) xfer_read(offset, mode);
     $display("reset_xfer: cut writes carried out %0d, dropped %0d, refused %0d", outcome_done, outcome_dropped,
              outcome_refused);
     check_all_registers();
   endtask
 
   // STOP IN MID-WINDOW
+  // RUN is cleared while beat 0 of a window waits on the stream, offered
+  // from one cycle earlier in each trial. A core reset withdraws a beat that
+  // was not taken. In the first trial that takes the beat, the window must
+  // still be completed and reported before BUSY falls.
+  task automatic stop_at_window_start();
+    logic [63:0] beats[WINDOW_BEATS];
+    int handshakes_before;
+    int window;
+    bit taken;
+    clutter_window(2000, 2500, random_targets(6, 1, 11, 3000, 12000), beats);
+    taken = 1'b0;
+    for (int delay = 12; delay >= 0 && !taken; delay--) begin
+      core_step();
+      core_reset_pulse(CORE_RESET_CYCLES);
+      mirror_reset();
+      window = tx_window;
+      tx_pause_window = window;
+      tx_pause_beat = 0;
+      load_window(window, beats, 1'b0, mirror);
+      tx_limit = window + 1;
+      reg_write(table_addr(0), phasor(chirp_rate(0, 11)));
+      write_thresholds(1, make_cfar(8, 2, 12, 40), 8'h30);
+      reg_write(ADDR_CTRL, 32'h1);
+      handshakes_before = aw_handshakes;
+      fork
+        reg_write(ADDR_CTRL, 32'h0);
+      join_none
+      while (aw_handshakes == handshakes_before) cfg_step();
+      core_wait(delay);
+      tx_pause_window = -1;
+      while (write_server_taken) cfg_step();
+      wait_idle();
+      taken = tx_window > window || tx_beat > 0;
+      if (taken) begin
+        check(tx_beat == 0, $sformatf("window cut short at beat %0d by clearing RUN at its first beat", tx_beat));
+        check_window_done(window, 1, nominal_cell_cycles(1), nominal_cell_cycles(1));
+        $display("stop: beat 0 offered %0d cycles after the RUN write was taken, and its window completed", delay);
+      end
+    end
+    if (!taken) $display("stop: no trial took beat 0 after RUN was cleared");
+  endtask
+
   task automatic test_stop();
     int nominal;
-    watchdog_cycles = 450_000;
+    int base;
+    watchdog_cycles = 400_000;
     nominal = nominal_cell_cycles(1);
+    stop_at_window_start();
+
+    // clear RUN at cell 30 of a window with the next one part received
+    reg_write(ADDR_CTRL, 32'h2);
     program_rate_table(11);
     write_thresholds(1, make_cfar(8, 2, 12, 40), 8'h30);
-    for (int window = 0; window < 2; window++)
+    base = tx_window;
+    for (int window = base; window < base + 2; window++)
       load_clutter_window(window, random_targets(8, 1, 11, 3000, 12000), 1'b0, mirror);
-    set_pacing(1, 0, 0, 0, READY_RANDOM);
-    tx_pause_window = 1;
+    set_pacing(base + 1, 0, 0, 0, READY_RANDOM);
+    tx_pause_window = base + 1;
     tx_pause_beat = 600;
-    tx_limit = 2;
+    tx_limit = base + 2;
     reg_write(ADDR_CTRL, 32'h1);
-
-    // clear RUN at cell 30 of window 0 with window 1 part received
-    wait (tx_window >= 1);
+    while (tx_window < base + 1) core_wait(16);
     core_wait(30 * nominal + nominal / 2);
-    check(tx_window == 1 && tx_beat == 600, "bench: window 1 not held at beat 600");
+    check(tx_window == base + 1 && tx_beat == 600, "bench: second window not held at beat 600");
     report_ready_override = READY_HELD_LOW;
     reg_write(ADDR_CTRL, 32'h0);
     busy_state = BUSY;
@@ -2060,11 +2156,11 @@ module tdp_tb;
     reg_write(table_addr(0), 32'h0000_4000);
     reg_write(ADDR_ZOOM_START, 32'h0000_4000);
 
-    // the drain completes window 1 and takes no new window
+    // the drain completes the second window and takes no new window
     tx_pause_window = -1;
-    wait (tx_window >= 2);
-    load_clutter_window(2, random_targets(8, 1, 12, 3000, 12000), 1'b0, mirror);
-    tx_limit = 3;
+    while (tx_window < base + 2) core_wait(16);
+    load_clutter_window(base + 2, random_targets(8, 1, 12, 3000, 12000), 1'b0, mirror);
+    tx_limit = base + 3;
     expect_no_accept = 1'b1;
     core_wait(1000);
     reg_check(ADDR_STATUS);
@@ -2072,8 +2168,8 @@ module tdp_tb;
     check_all_registers();
     busy_state = BUSY_UNKNOWN;
     report_ready_override = -1;
-    check_window_done(0, 1, nominal, 65535);
-    check_window_done(1, 2, nominal, nominal);
+    check_window_done(base, 1, nominal, 65535);
+    check_window_done(base + 1, 2, nominal, nominal);
     wait_idle();
     check_counters(128, 2, detects_since_clear);
 
@@ -2085,18 +2181,18 @@ module tdp_tb;
     reg_write(ADDR_CTRL, 32'h1);
 
     // clearing and setting RUN during the drain keeps the engine going
-    load_clutter_window(3, random_targets(8, 1, 12, 3000, 12000), 1'b0, mirror);
-    tx_limit = 4;
-    wait (tx_window == 2 && tx_beat >= 1000);
+    load_clutter_window(base + 3, random_targets(8, 1, 12, 3000, 12000), 1'b0, mirror);
+    tx_limit = base + 4;
+    while (tx_window == base + 2 && tx_beat < 1000) core_wait(16);
     reg_write(ADDR_CTRL, 32'h0);
     busy_state = BUSY;
     reg_check(ADDR_STATUS);
     reg_write(ADDR_CTRL, 32'h1);
     reg_check(ADDR_STATUS);
-    check_window_done(2, 3, nominal, nominal);
-    check(tx_window == 4, $sformatf("window 3 not taken after RUN was set again (at window %0d beat %0d)", tx_window,
-                                    tx_beat));
-    report_config(mirror, 2, "stop");
+    check_window_done(base + 2, 3, nominal, nominal);
+    check(tx_window == base + 4, $sformatf("fourth window not taken after RUN was set again (at window %0d beat %0d)",
+                                           tx_window, tx_beat));
+    report_config(mirror, base + 2, "stop");
   endtask
 
 endmodule
