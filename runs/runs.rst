@@ -38,5 +38,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - not run
      - 4.19
 
+   * - 003
+     - bench and mutants
+     - dc2d3fe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
-(placement at 8.333 ns).
+(placement at 8.333 ns), run 003 (bench and mutants).

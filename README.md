@@ -14,13 +14,13 @@ two lanes, about 51,000 logic cells and 11 SRAM macros.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, signoff bench, RUN_COMMIT |
-| bench runs on RTL | all pass | 11 of 11 | signoff bench, RUN_COMMIT |
-| mutants | 26 of 30, 14 of 20 control | passed (6 survivors listed) | signoff mutants, RUN_COMMIT |
+| cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, run 003, dc2d3fe |
+| bench runs on RTL | all pass | 11 of 11 | run 003, dc2d3fe |
+| mutants | 26 of 30, 14 of 20 control | passed, 5 survivors open | run 003, dc2d3fe |
 | logic cells | about 31,000 (ceiling 62,000) | 50,947 (2 lanes) | run 001, b3f5f57 |
-| utilization at start of placement | 53% | UTIL_START | run 002, RUN_COMMIT |
-| placed clk_core WNS, slow, with scan, OCV, uncertainty | no worse than -0.42 ns | WNS_SLOW | run 002, RUN_COMMIT |
-| placed hold, fast | not negative | HOLD_FAST | run 002, RUN_COMMIT |
+| utilization at start of placement | 53% | 53.0% | run 002, 6c62c52 |
+| placed clk_core WNS, slow, with scan, OCV, uncertainty | no worse than -0.42 ns | +0.012 ns | run 002, 6c62c52 |
+| placed hold, fast | not negative | +0.051 ns | run 002, 6c62c52 |
 | routed timing, both modes, slow and fast | not negative | not run yet | |
 | static IR drop at peak power | 1.6% per rail | not run yet | |
 | current density at 1.25 x peak | 70% of the LEF limit | not run yet | |
@@ -32,7 +32,10 @@ The RTL, the reference model and the testbench are complete, and every bench
 run passes on the RTL. The design is synthesized, scan-replaced, floorplanned,
 given its power grid and placed at 8.333 ns. Clock trees, routing, GDS and the
 full sign-off are not done yet, so the block is not signed off. Open items are
-listed in `signoff/pending`.
+listed in `signoff/pending`. Also open: five surviving mutants (run 003), the
+global-route congestion at the pulse-buffer channel mouths (run 002), and a
+plane-store assertion that fires during reset from a random start (run 003).
+The logic is about 51,000 cells, not the planned 31,000 (run 001).
 
 ## Use
 
