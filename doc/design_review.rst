@@ -125,3 +125,44 @@ Second review
      - ``test=stop``: stop at cell 30 with part of the next window stored,
        table writes refused during the drain, restart, reports equal the
        model's.
+
+Project findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - The raw reset pins also clear ``s_ready``, ``r_valid`` and the AXI4-Lite
+       ready and valid flops directly, so a path runs from ``rst_cfg_n``
+       through four gates into ``cfg_awready``. This breaks the plan's rule of
+       no logic between a pin and its flop.
+     - low
+     - none yet: the reset behaviour must then come from the registered reset
+       alone, with the interface note's first-edge wording revisited
+     - placed timing report of run 002 (``rst_cfg_n`` to ``cfg_awready``,
+       +3.05 ns); open
+   * - 13
+     - The bin-seed generator uses a full pipelined complex multiplier (about
+       4,500 cells) for 15 products a rate pass.
+     - low
+     - none yet: a sequential multiplier would save most of it
+     - run 001 cell counts; open
+   * - 14
+     - From a random start state an assertion in ``tdp_plane_store`` fires
+       during the first reset.
+     - low
+     - none yet: gate the assertion by reset
+     - run 003; open
+   * - 15
+     - The global-route estimate after placement shows congestion at the
+       mouths of the pulse-buffer channels (x = 820 to 870 um).
+     - medium
+     - none yet: channel soft blockages or wider channels before routing
+     - run 002 congestion report; open
