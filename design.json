@@ -67,7 +67,8 @@
    "+test=reset_cfg",
    "+test=reset_min",
    "+test=reset_xfer",
-   "+test=stop"
+   "+test=stop",
+   "+test=plane"
   ]
  },
  "spec": "doc/interface.rst",

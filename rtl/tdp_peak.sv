@@ -154,8 +154,10 @@ module tdp_peak (
           end
         end
         DIVIDE: begin
-          if (steps == 5'd20) begin
-            state <= (neighbour == 2'd3) ? WRITE : NEIGHBOUR;
+          if (steps == 5'd20 && neighbour == 2'd3) begin
+            state <= WRITE;
+          end else if (steps == 5'd20) begin
+            state <= NEIGHBOUR;
           end
         end
         default: begin

@@ -39,6 +39,15 @@ module tdp_plane_store #(
   logic [24:0]      head [LANES];
   logic [1:0]       turn;
 
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < LANES; i++) begin : g_queue
     logic [24:0] entry [4];
     logic [1:0]  write_ptr;
@@ -72,7 +81,7 @@ module tdp_plane_store #(
     assign head[i]        = entry[read_ptr];
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && checks_on) begin
         assert (!(result_valid[i] && count == 3'd4));
       end
     end
@@ -192,7 +201,7 @@ module tdp_plane_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(cell_end && tail_pending));
       assert (!(tail_pending && tail_wait == 5'd0 && |result_valid));
       assert (!(swap && written != {1'b0, peak_rate_count, 4'd0}));

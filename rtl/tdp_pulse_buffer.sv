@@ -161,8 +161,17 @@ module tdp_pulse_buffer (
   assign read_data = select_half ? data_b[select_bank] : data_a[select_bank];
 
   // CHECKS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(write_a && half_full[0]));
       assert (!(write_b && half_full[1]));
       assert (!(read && !half_full[read_half]));

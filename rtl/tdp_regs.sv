@@ -50,9 +50,12 @@ module tdp_regs #(
   localparam logic [9:0] DETECT_COUNT = 10'h00B;
 
   // ACCESS EXECUTION
+  // An acknowledge rises at the edge that carries out its access and falls
+  // only after the request has fallen, so each request is carried out once.
+  // In reset the handshake still runs and answers SLVERR with no effect.
   // A write goes first when both are pending, so a read accepted with it
-  // returns the register after the write. A read of the rate table waits
-  // while the search fetches from it.
+  // returns the register after the write. A read waits while the search
+  // fetches from the rate table.
   logic write_exec;
   logic read_exec;
 

@@ -1,4 +1,4 @@
-// Search sequencer: half ownership, cell, rate-pass and bin-group stepping, lane drive.
+// Search sequencer that steps cells, rate passes and bin groups and drives the lanes.
 module tdp_search_ctrl #(
   parameter int LANES = 2
 ) (
@@ -339,8 +339,8 @@ module tdp_search_ctrl #(
 
     always_ff @(posedge clk) begin
       if (issue) begin
-        lane_on[i]            <= rate < window_rate_count;
-        lane_rate[i*5 +: 5]   <= rate;
+        lane_on[i]          <= rate < window_rate_count;
+        lane_rate[i*5 +: 5] <= rate;
         if (first_of_pass) begin
           lane_rate_d[i*32 +: 32] <= next_rate_d[i];
         end

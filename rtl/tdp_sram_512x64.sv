@@ -34,6 +34,22 @@ module tdp_sram_512x64 (
 
   always_ff @(posedge clk) begin
     addr_q <= addr;
+  end
+
+  // The write data and byte mask load only on a write of this bank. Two banks
+  // of a half take the same sample, and with free-running registers synthesis
+  // shares one copy between their two channels, whose wires then cross the
+  // macros.
+  logic write_clk;
+
+  tdp_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .test_en   (test_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     data_q <= data_in;
     half_q <= write_half;
   end

@@ -1,7 +1,8 @@
-// Window-end detection: ordered-statistic threshold across range and peak-to-mean test.
+// Window-end detection with the ordered-statistic threshold and the peak-to-mean test.
 module tdp_threshold (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   // window from the peak search
   input  logic        start,
   input  logic [18:0] start_cfar,     // {SCALE, RANK, GUARD, NREF}
@@ -27,6 +28,7 @@ module tdp_threshold (
     WORD,
     RANK,
     SCALE,
+    PRODUCT,
     DECIDE,
     REPORT,
     FINISH
@@ -55,8 +57,10 @@ module tdp_threshold (
 
   // REFERENCE WINDOW
   // window[k] holds the peak of position c - 11 + k for the cell c under
-  // test. Positions outside the window read as 65535.
+  // test, and in_range[k] is clear for a position outside 0 to 63, which then
+  // counts as 65535.
   logic [15:0] window [23];
+  logic [22:0] in_range;
   logic [22:0] reference;     // window entries that are reference cells
   logic [4:0]  low_first;
   logic [4:0]  low_last;
@@ -99,16 +103,31 @@ module tdp_threshold (
   assign shift_in    = in_flight[2] & ~is_word[2];
   assign shift_empty = (state == LOAD) & position[6];
 
+  // The 368 window flops share one enable, so they run on a gated clock.
+  logic shift;
+  logic window_clk;
+
+  assign shift = shift_in | shift_empty;
+
+  tdp_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (shift),
+    .test_en   (test_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int k = 0; k < 22; k++) begin
+      window[k] <= window[k + 1];
+    end
+    window[22] <= read_data[15:0];
+  end
+
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      for (int k = 0; k < 23; k++) begin
-        window[k] <= 16'hFFFF;
-      end
-    end else if (shift_in || shift_empty) begin
-      for (int k = 0; k < 22; k++) begin
-        window[k] <= window[k + 1];
-      end
-      window[22] <= shift_in ? read_data[15:0] : 16'hFFFF;
+      in_range <= 23'd0;
+    end else if (shift) begin
+      in_range <= {shift_in, in_range[22:1]};
     end
   end
 
@@ -127,10 +146,10 @@ module tdp_threshold (
   logic [15:0] threshold;
 
   always_ff @(posedge clk) begin
-    select_value  <= window[candidate];
+    select_value  <= in_range[candidate] ? window[candidate] : 16'hFFFF;
     compare_value <= select_value;
     for (int k = 0; k < 23; k++) begin
-      below[k] <= reference[k] & (window[k] < select_value);
+      below[k] <= reference[k] & in_range[k] & (window[k] < select_value);
     end
   end
 
@@ -160,28 +179,28 @@ module tdp_threshold (
   end
 
   // TESTS
-  // One registered multiplier serves both products: PMR x mean in the cycle
-  // the word arrives, SCALE x X in SCALE. Each test reads the product one
-  // cycle later.
+  // One multiplier with registered operands serves both products: PMR x mean
+  // from the cycle the word arrives, SCALE x X from SCALE. A product is ready
+  // two cycles after its operands are chosen.
   logic [15:0] peak;
   logic [15:0] mean;
   logic [7:0]  factor;
   logic [15:0] operand;
   logic [23:0] product;
-  logic        product_mean;
+  logic [1:0]  product_mean;
   logic        exceeds;
   logic        mean_pass;
 
   assign peak    = window[11];
   assign mean    = read_data[31:16];
-  assign factor  = word_in ? pmr : scale;
-  assign operand = word_in ? mean : threshold;
   assign exceeds = {4'd0, peak, 4'd0} > product;
 
   always_ff @(posedge clk) begin
+    factor       <= word_in ? pmr : scale;
+    operand      <= word_in ? mean : threshold;
     product      <= factor * operand;
-    product_mean <= word_in;
-    if (product_mean) begin
+    product_mean <= {product_mean[0], word_in};
+    if (product_mean[1]) begin
       mean_pass <= exceeds;
     end
   end
@@ -237,6 +256,9 @@ module tdp_threshold (
           end
         end
         SCALE: begin
+          state <= PRODUCT;
+        end
+        PRODUCT: begin
           state <= DECIDE;
         end
         DECIDE: begin
@@ -249,8 +271,10 @@ module tdp_threshold (
           end
         end
         REPORT: begin
-          if (out_ready) begin
-            state <= (cell_index == 6'd63) ? FINISH : LOAD;
+          if (out_ready && cell_index == 6'd63) begin
+            state <= FINISH;
+          end else if (out_ready) begin
+            state <= LOAD;
           end
         end
         default: begin

@@ -429,6 +429,7 @@ module tdp_top #(
   tdp_threshold u_threshold (
     .clk             (clk_core),
     .rst             (rst_detect),
+    .test_en         (scan_en),
     .start           (window_end),
     .start_cfar      (detect_cfar),
     .start_pmr       (detect_pmr),
@@ -463,8 +464,17 @@ module tdp_top #(
                        | ~peak_idle | detect_busy | ~report_empty;
 
   // CHECKS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!rst_detect) begin
+    if (rst_detect) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_detect && checks_on) begin
       assert (!(detector_write && detector_read));
     end
   end

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD=build/tb
+BUILD=${BUILD:-build/tb}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $BUILD/logs
 
@@ -23,7 +23,7 @@ verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j 4 -MAKEFLAGS "OPT_FAST=-O
 # RUNS
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(sustained regs midwindow rates backpressure threshold reset_core reset_cfg reset_min reset_xfer stop)
+  runs=(sustained regs midwindow rates backpressure threshold reset_core reset_cfg reset_min reset_xfer stop plane)
 fi
 passed=0
 failed=0

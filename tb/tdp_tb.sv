@@ -196,6 +196,14 @@ module tdp_tb;
   logic [63:0] report_waiting_data = '0;
   bit s_ready_seen = 1'b0;
   longint s_ready_rise_cycle = 0;
+  longint last_beat_core_cycle = -1;
+
+  // A STATUS read that finds the engine idle, with RUN clear, means that
+  // s_ready stays low until RUN is set again. No beat may then be taken
+  // from the core cycle of that read's address handshake on.
+  bit idle_seen = 1'b0;
+  longint idle_from_cycle = 0;
+  longint run_set_cycle = 0;       // core cycle of the latest RUN = 1 address handshake
 
   // CONFIGURATION DOMAIN STATE
   longint cfg_cycle = 0;
@@ -208,6 +216,7 @@ module tdp_tb;
   int r_transfers = 0;
   longint last_aw_cycle = 0;
   longint last_ar_cycle = 0;
+  longint last_ar_core_cycle = 0;
   longint last_b_cycle = 0;
   longint last_r_cycle = 0;
   logic [1:0] last_bresp = '0;
@@ -367,6 +376,9 @@ module tdp_tb;
       slot = tx_window % SLOTS;
       if (expect_no_accept)
         fail($sformatf("beat %0d of window %0d taken while the engine is stopped", tx_beat, tx_window));
+      if (idle_seen && core_cycle >= idle_from_cycle)
+        fail($sformatf("beat %0d of window %0d taken after STATUS read idle with RUN clear", tx_beat, tx_window));
+      last_beat_core_cycle = core_cycle;
       if (tx_beat == 0) begin
         first_beat_cycle[slot] = core_cycle;
         first_beat_time[slot] = $realtime;
@@ -457,13 +469,18 @@ module tdp_tb;
       aw_handshakes++;
       last_aw_cycle = cfg_cycle;
       writes_outstanding++;
-      if (cfg_awaddr[11:2] == ADDR_CTRL[11:2] && cfg_wstrb[0] && cfg_wdata[0]) run_since_core_reset = 1'b1;
+      if (cfg_awaddr[11:2] == ADDR_CTRL[11:2] && cfg_wstrb[0] && cfg_wdata[0]) begin
+        run_since_core_reset = 1'b1;
+        idle_seen = 1'b0;
+        run_set_cycle = core_cycle;
+      end
     end
     if (cfg_arvalid && cfg_arready) begin
       if (core_reset_edges >= CORE_RESET_CYCLES)
         fail($sformatf("read address %03h taken while the register file is in reset", cfg_araddr));
       ar_handshakes++;
       last_ar_cycle = cfg_cycle;
+      last_ar_core_cycle = core_cycle;
       reads_outstanding++;
     end
     if (cfg_bvalid && cfg_bready) begin
@@ -567,6 +584,7 @@ module tdp_tb;
     int handshakes_before;
     int responses_before;
     int waited;
+    longint handshake_cycle;
     resets_before = cfg_resets;
     handshakes_before = ar_handshakes;
     responses_before = r_transfers;
@@ -586,6 +604,7 @@ module tdp_tb;
       if (cfg_resets == resets_before) fail($sformatf("read of %03h not accepted", addr));
       return;
     end
+    handshake_cycle = last_ar_core_cycle;
     waited = 0;
     while (r_transfers == responses_before && cfg_resets == resets_before && waited < AXI_TIMEOUT) begin
       cfg_step();
@@ -596,9 +615,19 @@ module tdp_tb;
       resp = last_rresp;
       data = last_rdata;
       reads_done++;
+      if (addr[11:2] == ADDR_STATUS[11:2] && resp === OKAY && data[0] === 1'b0 && handshake_cycle > run_set_cycle)
+        note_idle(handshake_cycle);
     end
     else if (cfg_resets == resets_before) fail($sformatf("no response to the read of %03h", addr));
   endtask
+
+  function automatic void note_idle(longint handshake_cycle);
+    if (last_beat_core_cycle >= handshake_cycle)
+      fail($sformatf("STATUS read idle, but a beat was taken in core cycle %0d, after its handshake in cycle %0d",
+                     last_beat_core_cycle, handshake_cycle));
+    if (!idle_seen || handshake_cycle < idle_from_cycle) idle_from_cycle = handshake_cycle;
+    idle_seen = 1'b1;
+  endfunction
 
   // REGISTER PREDICTION
   function automatic int nominal_cell_cycles(int rate_count);
@@ -1141,6 +1170,7 @@ module tdp_tb;
       "reset_min": test_reset_min();
       "reset_xfer": test_reset_xfer();
       "stop": test_stop();
+      "plane": test_plane();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1505,14 +1535,17 @@ module tdp_tb;
     traffic_running = 1'b0;
   endtask
 
+  // Two rates keep both lanes and both plane-store queues busy while the
+  // stalled reports of window 0 hold the search of window 1 for random
+  // stretches.
   task automatic test_backpressure();
     int nominal;
     int expected_total;
     watchdog_cycles = 300_000;
     program_rate_table(6);
-    write_thresholds(1, make_cfar(8, 2, 12, 0), 8'h00);
+    write_thresholds(2, make_cfar(8, 2, 12, 0), 8'h00);
     for (int window = 0; window < 2; window++)
-      load_clutter_window(window, random_targets(4, 1, 6, 3000, 9000), 1'b0, mirror);
+      load_clutter_window(window, random_targets(4, 2, 6, 3000, 9000), 1'b0, mirror);
     set_pacing(0, 0, 0, 0, READY_MIXED);
     set_pacing(1, 40, 300, 2500, READY_MIXED);
     tx_limit = 2;
@@ -1520,7 +1553,7 @@ module tdp_tb;
     fork
       axi_traffic();
     join_none
-    nominal = nominal_cell_cycles(1);
+    nominal = nominal_cell_cycles(2);
     check_window_done(0, 1, nominal, 65535);
     check_window_done(1, 2, nominal, 65535);
     stop_traffic();
@@ -2085,19 +2118,53 @@ module tdp_tb;
   endtask
 
   // STOP IN MID-WINDOW
-  // RUN is cleared while beat 0 of a window waits on the stream, offered
-  // from one cycle earlier in each trial. A core reset withdraws a beat that
-  // was not taken. In the first trial that takes the beat, the window must
-  // still be completed and reported before BUSY falls.
+  // RUN is cleared while beat 0 of a window is held back, and STATUS is read
+  // in the same cycle, so that the read sees the cycle just after the write.
+  // The beat is released one cycle earlier in each trial, counted from the
+  // moment the write is presented. The first trial that takes it takes it at
+  // the last edge at which s_ready is still high, and the window must then be
+  // completed and reported before BUSY falls. A core reset starts each trial
+  // and withdraws a beat that was not taken.
+  task automatic stop_with_status_read();
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    logic [31:0] status;
+    bit write_completed;
+    bit read_completed;
+    longint write_cycle;
+    longint read_cycle;
+    fork
+      begin
+        post_write(RAW, ADDR_CTRL, 32'h0, 4'hF, 1'b1);
+        write_resp = served_write_resp;
+        write_completed = served_write_completed;
+        write_cycle = last_aw_cycle;
+      end
+      begin
+        post_read(RAW, ADDR_STATUS, 1'b1);
+        status = served_read_data;
+        read_resp = served_read_resp;
+        read_completed = served_read_completed;
+        read_cycle = last_ar_cycle;
+      end
+    join
+    check(write_completed && read_completed && write_cycle == read_cycle,
+          "RUN write and STATUS read not taken in the same cycle");
+    check(write_resp === OKAY, $sformatf("RUN write answered %0d", write_resp));
+    check(read_resp === OKAY && (status === 32'h3 || status === 32'h0),
+          $sformatf("STATUS read with the RUN write returned %08h (%0d)", status, read_resp));
+    apply_write(ADDR_CTRL, 32'h0);
+  endtask
+
   task automatic stop_at_window_start();
     logic [63:0] beats[WINDOW_BEATS];
-    int handshakes_before;
     int window;
     bit taken;
     clutter_window(2000, 2500, random_targets(6, 1, 11, 3000, 12000), beats);
     taken = 1'b0;
-    for (int delay = 12; delay >= 0 && !taken; delay--) begin
+    for (int delay = 14; delay >= 0 && !taken; delay--) begin
       core_step();
+      tx_limit = tx_window;
       core_reset_pulse(CORE_RESET_CYCLES);
       mirror_reset();
       window = tx_window;
@@ -2108,23 +2175,26 @@ module tdp_tb;
       reg_write(table_addr(0), phasor(chirp_rate(0, 11)));
       write_thresholds(1, make_cfar(8, 2, 12, 40), 8'h30);
       reg_write(ADDR_CTRL, 32'h1);
-      handshakes_before = aw_handshakes;
+      while (write_server_taken || read_server_taken) cfg_step();
+      write_server_taken = 1'b1;
+      read_server_taken = 1'b1;
       fork
-        reg_write(ADDR_CTRL, 32'h0);
+        stop_with_status_read();
       join_none
-      while (aw_handshakes == handshakes_before) cfg_step();
       core_wait(delay);
       tx_pause_window = -1;
-      while (write_server_taken) cfg_step();
+      while (write_server_taken || read_server_taken) cfg_step();
       wait_idle();
       taken = tx_window > window || tx_beat > 0;
       if (taken) begin
+        check(delay < 14, "bench: beat 0 taken in the first trial, before RUN was cleared");
         check(tx_beat == 0, $sformatf("window cut short at beat %0d by clearing RUN at its first beat", tx_beat));
         check_window_done(window, 1, nominal_cell_cycles(1), nominal_cell_cycles(1));
-        $display("stop: beat 0 offered %0d cycles after the RUN write was taken, and its window completed", delay);
+        $display("stop: beat 0 released %0d cycles after the RUN write was presented, and its window completed",
+                 delay);
       end
     end
-    if (!taken) $display("stop: no trial took beat 0 after RUN was cleared");
+    check(taken, "stop: no trial took beat 0 after RUN was cleared");
   endtask
 
   task automatic test_stop();
@@ -2193,6 +2263,85 @@ module tdp_tb;
     check(tx_window == base + 4, $sformatf("fourth window not taken after RUN was set again (at window %0d beat %0d)",
                                            tx_window, tx_beat));
     report_config(mirror, base + 2, "stop");
+  endtask
+
+  // PLANE EDGES
+  // Rates 0 and 1 keep the phasor 1.0, so their planes are equal: a peak at
+  // rate 0 is the first occurrence and its rate + 1 neighbour gives the ratio
+  // 15. Rate 2 is chirped. Targets sit at the edge bins of rates 0 and 2 in
+  // every sixth cell, and cell 35 holds a full-scale constant whose
+  // magnitude saturates at 65535. The engine first stays idle for longer
+  // than CELL_CYCLES can count, which must not reach the first cell's time.
+  localparam int PLANE_RATES = 3;
+  localparam int PLANE_SPOTS = 9;
+  localparam int SATURATED_CELL = 35;
+
+  int spot_rate[PLANE_SPOTS] = '{0, 0, 0, 0, 2, 2, 2, 2, 2};
+  int spot_bin[PLANE_SPOTS] = '{0, 1, 14, 15, 0, 1, 14, 15, 7};
+
+  function automatic int spot_cell(int spot);
+    return (spot < 5) ? 5 + 6 * spot : 11 + 6 * spot;
+  endfunction
+
+  // Every spot must be detected at its own rate and bin.
+  task automatic build_plane_window(input tdp_config_t config_value, output logic [63:0] beats[WINDOW_BEATS]);
+    logic [63:0] words[CELLS];
+    target_queue_t targets;
+    logic [63:0] word;
+    bit usable;
+    string unusable;
+    usable = 1'b0;
+    for (int attempt = 0; attempt < 6 && !usable; attempt++) begin
+      targets = {};
+      for (int i = 0; i < PLANE_SPOTS; i++)
+        targets.push_back(matched_target(spot_cell(i), 12000.0, real'(spot_bin[i]),
+                                         (spot_rate[i] == 0) ? 0.0 : chirp_rate(spot_rate[i], 13)));
+      clutter_window(2000, 2500, targets, beats);
+      for (int n = 0; n < PULSES; n++) beats[n * 32 + SATURATED_CELL / 2][63:32] = sample_word(32767, 32767);
+      window_words(beats, config_value, words);
+      usable = 1'b1;
+      for (int i = 0; i < PLANE_SPOTS; i++) begin
+        word = words[spot_cell(i)];
+        if (int'(word[36:32]) != spot_rate[i] || int'(word[40:37]) != spot_bin[i]
+            || !cell_detected(words, spot_cell(i), config_value.cfar, config_value.pmr)
+            || (spot_rate[i] == 0 && word[56:53] != 4'd15)) begin
+          usable = 1'b0;
+          unusable = $sformatf("cell %0d (%s)", spot_cell(i), fields(word));
+        end
+      end
+      word = words[SATURATED_CELL];
+      if (word_peak(word) != 65535 || word[56:53] != 4'd15 || word[40:32] != 9'd0
+          || !cell_detected(words, SATURATED_CELL, config_value.cfar, config_value.pmr)) begin
+        usable = 1'b0;
+        unusable = $sformatf("cell %0d (%s)", SATURATED_CELL, fields(word));
+      end
+    end
+    check(usable, $sformatf("bench: no window puts every plane spot at its rate and bin, last miss %s", unusable));
+  endtask
+
+  task automatic test_plane();
+    tdp_config_t config_value;
+    logic [63:0] beats[WINDOW_BEATS];
+    int nominal;
+    watchdog_cycles = 300_000;
+    core_wait(70_000);
+    reg_expect(ADDR_CELL_CYCLES, 32'h0);
+
+    reg_write(table_addr(2), phasor(chirp_rate(2, 13)));
+    write_thresholds(PLANE_RATES, make_cfar(4, 1, 6, 40), 8'h30);
+    config_value = mirror;
+    check(config_value.rate_table[0] == 32'h0000_7FFF && config_value.rate_table[1] == 32'h0000_7FFF,
+          "bench: rates 0 and 1 are not at 1.0");
+    build_plane_window(config_value, beats);
+    load_window(0, beats, 1'b1, config_value);
+
+    tx_limit = 1;
+    reg_write(ADDR_CTRL, 32'h1);
+    nominal = nominal_cell_cycles(PLANE_RATES);
+    check_window_done(0, 1, nominal, nominal);
+    report_config(config_value, 0, "plane");
+    stop_engine();
+    check_counters(64, 1, detects_since_clear);
   endtask
 
 endmodule
