@@ -2,6 +2,10 @@ BUILD := build/tdp_top
 OPENROAD := openroad -exit -no_init -threads 4
 YOSYS := yosys -q
 
+# Threads of the clock, routing and ECO stages. Results repeat exactly only at a fixed count.
+THREADS := 8
+export FLOW_THREADS := $(THREADS)
+
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := constraints/func.sdc
 export CLOCK_PERIOD_PS := 8333
@@ -19,7 +23,7 @@ endef
 SETUP := flow/setup.tcl flow/checks.tcl
 CONSTRAINTS := flow/scan_free.sdc constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc
 
-.PHONY: all synth scan floorplan pdn global-place place cts ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth scan floorplan pdn global-place place cts route detail eco final gds clock-report clock-report-selftest ci-flow check-floorplan check-floorplan-selftest clean FORCE
 all: place $(BUILD)/1_synth_units.rpt
 
 synth: $(BUILD)/1_synth.odb $(BUILD)/1_synth_units.rpt
@@ -29,6 +33,11 @@ pdn: $(BUILD)/4_pdn.odb
 global-place: $(BUILD)/5_gpl.odb
 place: $(BUILD)/6_dpl.odb
 cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_grt.odb
+detail: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # SYNTHESIS
 $(BUILD)/1_synth.sha: FORCE
@@ -79,6 +88,61 @@ $(BUILD)/7_cts.sha: $(BUILD)/6_dpl.odb FORCE
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha
 	$(OPENROAD) flow/clock.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)
 
+$(BUILD)/8_grt.sha: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl $(SETUP) $(CONSTRAINTS))
+
+$(BUILD)/8_grt.odb: $(BUILD)/8_grt.sha
+	$(OPENROAD) flow/route.tcl > $(BUILD)/8_grt.log 2>&1 || (tail -20 $(BUILD)/8_grt.log; exit 1)
+
+$(BUILD)/9_route.sha: $(BUILD)/8_grt.odb FORCE
+	$(call stamp,$@,$< flow/detail.tcl $(SETUP) $(CONSTRAINTS))
+
+$(BUILD)/9_route.odb: $(BUILD)/9_route.sha
+	$(OPENROAD) flow/detail.tcl > $(BUILD)/9_route.log 2>&1 || (tail -20 $(BUILD)/9_route.log; exit 1)
+
+$(BUILD)/9_route.spef: $(BUILD)/9_route.odb flow/extract.tcl
+	EXTRACT_STAGE=9_route $(OPENROAD) flow/extract.tcl > $(BUILD)/9_route.spef.log 2>&1 \
+	  || (tail -20 $(BUILD)/9_route.spef.log; exit 1)
+
+$(BUILD)/10_eco.sha: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
+
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.sha $(BUILD)/9_route.spef
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/10_eco.log 2>&1 || (tail -20 $(BUILD)/10_eco.log; exit 1)
+
+$(BUILD)/final.sha: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,$@,$< flow/final.tcl $(SETUP) $(CONSTRAINTS))
+
+$(BUILD)/final.odb: $(BUILD)/final.sha
+	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+	klayout -b -r scripts/stream_gds.py -rd build_dir=$(BUILD) > $(BUILD)/final.gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/final.gds.log; exit 1)
+
+# CLOCK REPORT
+# Each corner is read in a session of its own. A limit given in the make call (LEAD_MIN, LEAD_MAX) reaches
+# the script through the environment.
+CLOCK_DB ?= $(BUILD)/final.odb
+
+clock-report: $(CLOCK_DB)
+	CLOCK_CORNER=slow CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock.slow.rpt 2>&1 \
+	  || (grep -v "^\[INFO" $(BUILD)/clock.slow.rpt | tail -12; exit 1)
+	grep -A8 "^clock arrivals" $(BUILD)/clock.slow.rpt
+	CLOCK_CORNER=fast CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock.fast.rpt 2>&1 \
+	  || (grep -v "^\[INFO" $(BUILD)/clock.fast.rpt | tail -12; exit 1)
+	grep -A8 "^clock arrivals" $(BUILD)/clock.fast.rpt
+
+# The report must fail when the SRAM lead misses its window, here one that the design cannot meet.
+clock-report-selftest: $(CLOCK_DB)
+	mkdir -p $(BUILD)/selftest
+	if LEAD_MIN=0.65 LEAD_MAX=1.0 CLOCK_CORNER=slow CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/selftest/clock.rpt 2>&1; then \
+	  echo "clock_report passed a lead outside its window"; exit 1; \
+	else \
+	  grep "CLOCK ERROR" $(BUILD)/selftest/clock.rpt; \
+	fi
+
 # CHECKS
 check-floorplan: $(BUILD)/4_pdn.odb $(BUILD)/5_gpl.odb $(BUILD)/6_dpl.odb
 	CHECK_DB=$(BUILD)/4_pdn.odb CHECK_STAGE=start $(OPENROAD) scripts/check_floorplan.tcl
@@ -93,7 +157,7 @@ ci-flow: $(BUILD)/4_pdn.odb $(BUILD)/5_gpl.odb
 # macro turned upside down.
 check-floorplan-selftest: $(BUILD)/5_gpl.odb
 	mkdir -p build/flow/selftest
-	BROKEN_DB=build/flow/selftest/broken.odb $(OPENROAD) scripts/break_floorplan.tcl
+	SOURCE_DB=$< BROKEN_DB=build/flow/selftest/broken.odb $(OPENROAD) scripts/break_floorplan.tcl
 	if CHECK_DB=build/flow/selftest/broken.odb CHECK_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl \
 	    > build/flow/selftest/check.log 2>&1; then \
 	  echo "check_floorplan passed a broken design"; exit 1; \
@@ -114,9 +178,133 @@ bench:
 	tb/run_bench.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 
 ci-early: $(BUILD)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_gpl.odb -j 8 --out build/signoff/ci-early
 
 ci: ci-function ci-flow ci-early check-floorplan-selftest
+
+# SIGN-OFF
+# The sign-off command first, then the project's own checks on the same design. Every step runs even when
+# an earlier one fails, and the target fails if any of them did.
+SIGNOFF_OUT := build/signoff/tdp_top
+OWN_CHECKS := check-floorplan clock-report scan-flush reset-x current-density
+
+.PHONY: signoff power-taps
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# The feed points of signoff/tdp_top.toml, read from the power grid.
+power-taps: $(BUILD)/4_pdn.odb
+	TAPS_DB=$< $(OPENROAD) scripts/power_taps.tcl | grep "^sources\|^die"
+
+# HAND-OFF VIEWS
+# Every corner, every mode and the abstract get an openroad session of their own, because with several
+# corners loaded a timing model takes the slow corner's clock-to-output at each of them.
+VIEWS := $(BUILD)/views
+VIEWS_SESSION = VIEWS_DB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl
+VIEW_FILES := $(VIEWS)/tdp_top.gds $(VIEWS)/tdp_top.lef $(VIEWS)/tdp_top.v $(VIEWS)/tdp_top_pg.v \
+  $(foreach corner,slow typ fast,$(VIEWS)/tdp_top_$(corner).lib $(VIEWS)/tdp_top_$(corner).spef) \
+  $(VIEWS)/tdp_top_func.sdc $(VIEWS)/tdp_top_shift.sdc
+
+.PHONY: views views-selftest
+views: $(VIEWS)/check.log
+
+$(BUILD)/views.sha: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
+	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc)
+
+$(VIEWS)/tdp_top.gds: $(BUILD)/views.sha
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $@
+
+$(VIEWS)/tdp_top.lef $(VIEWS)/tdp_top.v $(VIEWS)/tdp_top_pg.v &: $(BUILD)/views.sha
+	mkdir -p $(VIEWS)
+	VIEW=abstract $(VIEWS_SESSION) > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
+
+$(VIEWS)/tdp_top_%.lib $(VIEWS)/tdp_top_%.spef: $(BUILD)/views.sha
+	mkdir -p $(VIEWS)
+	VIEW=$* $(VIEWS_SESSION) > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+
+# The port budgets name a register near the mean clock arrival, which the parasitics of both corners set.
+$(VIEWS)/tdp_top_%.sdc: $(VIEWS)/tdp_top_slow.spef $(VIEWS)/tdp_top_fast.spef
+	VIEW=$* $(VIEWS_SESSION) > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+
+$(VIEWS)/check.log: $(VIEW_FILES) flow/views_check.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_CHECK=liberty sta -no_init -exit flow/views_check.tcl > $@.new 2>&1 || (cat $@.new; exit 1)
+	VIEWS_DIR=$(VIEWS) VIEWS_CHECK=lef $(OPENROAD) flow/views_check.tcl >> $@.new 2>&1 || (cat $@.new; exit 1)
+	mv $@.new $@
+	grep -v "^ " $@
+
+# The checks must fail on a fast model that holds the slow timing and on an abstract without its VDD pin.
+views-selftest: $(VIEWS)/check.log
+	rm -rf $(VIEWS)/selftest
+	mkdir -p $(VIEWS)/selftest
+	cp $(VIEWS)/tdp_top.v $(VIEWS)/tdp_top_slow.lib $(VIEWS)/tdp_top_typ.lib $(VIEWS)/selftest
+	sed 's/^library (tdp_top_slow)/library (tdp_top_fast)/' $(VIEWS)/tdp_top_slow.lib > $(VIEWS)/selftest/tdp_top_fast.lib
+	sed 's/^  PIN VDD$$/  PIN VDD_BROKEN/; s/^  END VDD$$/  END VDD_BROKEN/' $(VIEWS)/tdp_top.lef > $(VIEWS)/selftest/tdp_top.lef
+	if VIEWS_DIR=$(VIEWS)/selftest VIEWS_CHECK=liberty sta -no_init -exit flow/views_check.tcl \
+	    > $(VIEWS)/selftest/liberty.log 2>&1; then \
+	  echo "views_check passed a fast model with slow timing"; exit 1; \
+	fi
+	grep "does not shrink" $(VIEWS)/selftest/liberty.log
+	if VIEWS_DIR=$(VIEWS)/selftest VIEWS_CHECK=lef $(OPENROAD) flow/views_check.tcl \
+	    > $(VIEWS)/selftest/lef.log 2>&1; then \
+	  echo "views_check passed an abstract without its VDD pin"; exit 1; \
+	fi
+	grep "supply pins are" $(VIEWS)/selftest/lef.log
+
+# CURRENT DENSITY
+# The currents come from the sign-off IR check. Every rail, strap and via is held at 1.25 times the power
+# to 70% of the technology LEF's limit.
+SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+DENSITY_DB ?= $(BUILD)/final.odb
+DENSITY_CASES := tests/cases/current_density
+
+current-density: $(DENSITY_DB)
+	DENSITY_DB=$(DENSITY_DB) DENSITY_CSV="$(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv" \
+	  $(OPENROAD) scripts/current_density.tcl > $(BUILD)/current_density.rpt 2>&1 \
+	  || (grep -v "^\[INFO" $(BUILD)/current_density.rpt | tail -40; exit 1)
+	grep -v "^\[INFO" $(BUILD)/current_density.rpt
+
+# The check must pass a small grid within its limits, and fail one segment over the limit and a file with
+# a short line.
+current-density-selftest:
+	mkdir -p $(BUILD)/selftest
+	DENSITY_DB=$(DENSITY_CASES)/grid.def DENSITY_CSV=$(DENSITY_CASES)/within/VDD.current.csv \
+	  $(OPENROAD) scripts/current_density.tcl > $(BUILD)/selftest/density_within.log 2>&1 \
+	  || (tail -5 $(BUILD)/selftest/density_within.log; echo "current_density failed a grid within its limits"; exit 1)
+	if DENSITY_DB=$(DENSITY_CASES)/grid.def DENSITY_CSV=$(DENSITY_CASES)/over_limit/VDD.current.csv \
+	    $(OPENROAD) scripts/current_density.tcl > $(BUILD)/selftest/density_over.log 2>&1; then \
+	  echo "current_density passed a segment over the limit"; exit 1; \
+	fi
+	grep -q "^CURRENT DENSITY FAIL: 1 " $(BUILD)/selftest/density_over.log
+	if DENSITY_DB=$(DENSITY_CASES)/grid.def DENSITY_CSV=$(DENSITY_CASES)/malformed/VDD.current.csv \
+	    $(OPENROAD) scripts/current_density.tcl > $(BUILD)/selftest/density_malformed.log 2>&1; then \
+	  echo "current_density passed a malformed file"; exit 1; \
+	fi
+	grep -q "^CURRENT DENSITY ERROR: .*unread line" $(BUILD)/selftest/density_malformed.log
+	@echo "current_density self-test: passed"
+
+# NETLIST SIMULATIONS
+# NETLIST names the gate-level netlist of tdp_top to simulate.
+NETLIST ?= $(BUILD)/final.v
+SIM_BUILD := $(BUILD)/sims
+
+.PHONY: scan-flush scan-flush-selftest reset-x reset-x-selftest
+scan-flush:
+	scripts/scan_flush.sh $(NETLIST) $(SIM_BUILD)/scan_flush
+
+scan-flush-selftest:
+	scripts/scan_flush.sh --selftest $(NETLIST) $(SIM_BUILD)/scan_flush_selftest
+
+reset-x:
+	scripts/reset_x.sh $(NETLIST) $(SIM_BUILD)/reset_x
+
+reset-x-selftest:
+	scripts/reset_x.sh --selftest $(NETLIST) $(SIM_BUILD)/reset_x_selftest

@@ -111,8 +111,9 @@ Clocks, resets and modes
    * - ``clk_cfg``
      - 16.667 ns
      - 40 ns
-     - generated from ``clk_core`` (divide by 2 in func, in phase in shift);
-       setup uncertainty 0.5 ns, hold 0.05 ns; source latency 0 to 0.5 ns
+     - divided from the ``clk_core`` source (by 2 in func, in phase in
+       shift); setup uncertainty 0.5 ns, hold 0.05 ns; source latency 0 to
+       0.5 ns
 
 ``clk_cfg`` is divided from the same source as ``clk_core`` and is synchronous
 to it. Paths between the two are timed as ordinary single-cycle paths at the
@@ -120,6 +121,13 @@ to it. Paths between the two are timed as ordinary single-cycle paths at the
 The chip must deliver the ``clk_cfg`` edge 0 to 0.5 ns after the coincident
 ``clk_core`` edge at the block's pins, and the SDC models this as source
 latency in both modes. The two trees are balanced against each other.
+
+The divider lies outside the block, so the SDC declares ``clk_cfg`` on its
+port as a clock of its own at exactly twice the ``clk_core`` period, with its
+first edge on a ``clk_core`` edge. Sign-off does not accept a source latency
+on a generated clock, and the 0 to 0.5 ns lag must be timed. The sign-off
+configuration names the two clocks as related, so paths between them are
+timed as synchronous paths and not counted as crossings.
 
 Timing must hold at slow (1.08 V, 125 C) with 5% OCV, and at fast
 (1.32 V, -40 C). The block is flat, so the flat timing of the block is its
@@ -168,23 +176,26 @@ The kit's SRAMs have all their pins on one long edge, and the 512x64 macro is
 
 The core is a rectangle twice as tall as it is wide, sized for 53%
 utilization (standard-cell and macro area over core area at the start of
-placement). With about 0.7 mm2 of cells, the core is
-``(0.70 + 1.34) / 0.53 = 3.85 mm2``, or about 1,390 x 2,780 um. The floorplan
+placement). The plan took about 0.7 mm2 of cells, for a core of
+``(0.70 + 1.34) / 0.53 = 3.85 mm2``. Synthesis with scan gave 0.91 mm2, so the
+core is ``(0.91 + 1.34) / 0.53 = 4.26 mm2``, or 1,459 x 2,918 um. The floorplan
 script computes the outline from the synthesized netlist, and the outline is
-fixed at RTL freeze.
+fixed at RTL freeze (below).
 
 * The eight pulse-buffer SRAMs form a column along the east edge, half A in
   the south and half B in the north. Each half is two facing pairs, the lower
-  macro mirrored so that its pins face up, with a pin channel of about 100 um
-  between the macros of a pair. The channels open to the west. A pair is
-  ``2 x 191.34 + 100 = 483`` um tall, so a half with a 40 um gap between its
-  pairs takes about 1,006 um.
+  macro mirrored so that its pins face up, with a pin channel between the
+  macros of a pair. The channels open to the west. The floorplan script sizes
+  a channel from the pair's used pins against the horizontal tracks of
+  Metal3 and Metal5, with 20% to spare, which gives 155 um for 410 pins. A
+  pair is then ``2 x 191.34 + 155 = 538`` um tall, so a half with a 40 um gap
+  between its pairs takes about 1,116 um.
 * The plane-store and detector SRAMs sit in a middle band between the halves,
   unrotated like the pulse buffer. The detector SRAM lies flat across the east
   column with its own pin channel opening west, and the two plane-store SRAMs
-  sit beside it. The band needs about 400 um, so the column is about
-  ``2 x 1,006 + 400 = 2,412`` um of the 2,780 um core.
-* The west strip, ``1,390 - 784 - 2 x 20 = 566`` um wide, holds the logic. The
+  sit beside it. The band is what the halves leave, 674 um of the 2,918 um
+  core.
+* The west strip, ``1,459 - 784 - 20 = 655`` um wide, holds the logic. The
   I/O registers lie along the west pins, and the lanes, peak search and
   threshold at mid-height beside the plane store. The ingest write pipelines
   run north and south to the pair channels, each stage under 1.4 mm.
@@ -194,6 +205,37 @@ fixed at RTL freeze.
 A middle-band SRAM turned to face west would be 784 um tall, and the east
 column would then need 2,835 um against a 2,780 um core, so the middle band
 stays unrotated.
+
+The global placer is kept out of the pair channels and the detector channel,
+and each macro's pin registers and ties are then placed beside their pins in
+its channel, so that only the nets of a whole half pass through the channel
+mouths (run 004).
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit ``6fc0112``. At 53.0% utilization at the start of
+placement it gives this outline, which is now fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - area
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - die
+     - 1,479.36
+     - 3,039.12
+     - 4.496
+   * - core
+     - 1,459.20
+     - 2,918.16
+     - 4.258
+
+A later change of the RTL needs a reason from a report, a review or a failing
+test, and is recorded in ``runs/``.
 
 Pins
 ^^^^

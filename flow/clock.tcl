@@ -1,8 +1,24 @@
 source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $::env(FLOW_THREADS)
 load_stage 6_dpl
 
 set block [ord::get_db_block]
 set_routing_resources
+
+# SRAM CLOCK PINS
+# The SRAMs are clocked ahead of the registers, and the tree builder ignores set_clock_latency on pins. So
+# their clock pins stay off the net while the tree is built, and each is hung on the tree higher up after.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm A_CLK]
+  if {[[$iterm getNet] getName] ne "clk_core"} {
+    error "[$inst getName]/A_CLK is not on clk_core"
+  }
+  $iterm disconnect
+  lappend sram_pins $iterm
+}
+puts "SRAM clock pins held off the tree: [llength $sram_pins]"
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks.
@@ -10,6 +26,173 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ARRIVALS
+# The midpoint of the early and late rising arrival of clk_core or clk_cfg at a pin, in ns.
+proc clock_arrival {pin clock corner} {
+  sta::find_timing
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no $clock arrival at [get_full_name $pin]"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc register_arrivals {clock corner} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match sg13g2_*df* [get_property [$pin instance] ref_name]]} continue
+    lappend times [clock_arrival $pin $clock $corner]
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# CLOCK TREE BUFFERS
+# Every buffer of the clk_core tree above the clock gates, with its output arrival and place.
+proc tree_buffers {} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet clk_core]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        set pin [get_pins [$inst getName]/X]
+        lassign [$inst getLocation] x y
+        lappend found [list $inst [clock_arrival $pin clk_core slow] $x $y]
+        lappend next $output
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# SRAM TAPS
+# Each SRAM clock pin gets its own buffer, placed beside the tree buffer that feeds it, so that the tree
+# keeps its loads and the buffer drives the wire to the macro. A tap is chosen by the arrival that it is
+# expected to give, and a measured miss moves the expectation for the next round.
+set lead_target 0.45
+set lead_tolerance 0.06
+set units [$block getDbUnitsPerMicron]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set sram_nets {}
+set sram_taps {}
+set correction {}
+foreach iterm $sram_pins {
+  set name [[$iterm getInst] getName]
+  dict set correction $name 0.0
+  set net [odb::dbNet_create $block "sram_clock_[llength $sram_nets]"]
+  $net setSigType CLOCK
+  $iterm connect $net
+  lappend sram_nets $net
+  set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_[llength $sram_taps]"]
+  [$tap findITerm X] connect $net
+  [$tap findITerm VDD] connect [$block findNet VDD]
+  [$tap findITerm VSS] connect [$block findNet VSS]
+  lappend sram_taps $tap
+}
+
+set buffers [tree_buffers]
+for {set round 1} {$round <= 6} {incr round} {
+  set register_mean [mean [register_arrivals clk_core slow]]
+  set missed 0
+  foreach iterm $sram_pins tap $sram_taps {
+    set name [[$iterm getInst] getName]
+    set target [expr {$register_mean - $lead_target - [dict get $correction $name]}]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    foreach buffer $buffers {
+      lassign $buffer inst arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+      # About 0.12 ns through the tap buffer and 0.25 ns per mm of wire behind it
+      set expected [expr {$arrival + 0.12 + 0.25e-3 * $distance}]
+      set cost [expr {abs($expected - $target) + 0.05e-3 * $distance}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $inst $x $y]
+      }
+    }
+    lassign $best cost inst x y
+    set input [$tap findITerm A]
+    set source [[$inst findITerm X] getNet]
+    if {[$input getNet] ne $source} {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $source
+      $tap setLocation $x $y
+      $tap setPlacementStatus PLACED
+    }
+  }
+  estimate_parasitics -placement
+  set register_mean [mean [register_arrivals clk_core slow]]
+  foreach iterm $sram_pins {
+    set name [[$iterm getInst] getName]
+    set lead [expr {$register_mean - [clock_arrival [get_pins $name/A_CLK] clk_core slow]}]
+    puts [format "round %d %-36s lead %.3f ns" $round $name $lead]
+    if {abs($lead - $lead_target) > $lead_tolerance} {
+      dict set correction $name [expr {[dict get $correction $name] + $lead_target - $lead}]
+      incr missed
+    }
+  }
+  if {!$missed} break
+}
+if {$missed} {
+  puts "WARNING: $missed SRAM clock leads outside [expr {$lead_target - $lead_tolerance}] to [expr {$lead_target + $lead_tolerance}] ns"
+}
+
+# CLOCK BALANCE
+# clk_cfg has a small tree and would arrive far ahead of clk_core. Buffers in series at its root bring its
+# mean register arrival up to that of clk_core, since the paths between the two are timed single-cycle.
+set core_mean [mean [register_arrivals clk_core slow]]
+set cfg_mean [mean [register_arrivals clk_cfg slow]]
+set padding 0
+set step 0.0
+while {$cfg_mean < $core_mean - 0.04 && $padding < 30} {
+  set count 1
+  if {$step > 0.0} {
+    set count [expr {max(1, int(($core_mean - $cfg_mean) / $step))}]
+  }
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set root [[lindex [[$block findNet clk_cfg] getITerms] 0] getInst]
+    lassign [$root getLocation] x y
+    insert_buffer -net clk_cfg -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($units)}] \
+      [expr {$y / double($units)}]] -buffer_name clk_cfg_balance_$padding -net_name clk_cfg_balance
+    incr padding
+  }
+  estimate_parasitics -placement
+  set balanced_mean [mean [register_arrivals clk_cfg slow]]
+  set step [expr {($balanced_mean - $cfg_mean) / $count}]
+  set cfg_mean $balanced_mean
+}
+puts [format "clk_cfg balance: %d buffers, mean arrival %.3f ns against %.3f ns for clk_core" $padding \
+  $cfg_mean $core_mean]
+
+detailed_placement
+estimate_parasitics -placement
 
 # Port budgets count from the mean register arrival once the tree exists, so the constraints are read again.
 set ::clock_tree_built 1
@@ -19,7 +202,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.06
 detailed_placement
 check_placement -verbose
 global_connect
@@ -31,4 +214,3 @@ check_supply_pins
 
 save_stage 7_cts
 report_stage 7_cts
-report_clock_skew >> $build_dir/7_cts.summary.rpt

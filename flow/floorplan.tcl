@@ -209,6 +209,29 @@ foreach inst $macros {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# CHANNEL KEEP-OUTS
+# The global placer puts a gate with inputs from several channels at their mean position, which can be
+# inside another channel, and its nets then run north or south over the macros, where Metal2 and Metal4
+# have no track. Soft blockages keep the global placer out of the pair channels and the detector channel.
+# The global placement stage then moves each bank's own registers into its channel, and legalization and
+# repair buffers may still use the rows.
+set channel_boxes {}
+foreach {lower upper} [concat $half_a $half_b] {
+  set bottom [[$lower getBBox] yMax]
+  set top [[$upper getBBox] yMin]
+  if {$bottom > $top} {
+    lassign [list [[$upper getBBox] yMax] [[$lower getBBox] yMin]] bottom top
+  }
+  lappend channel_boxes [list [dbu $column_x] [expr {$bottom + [dbu $halo]}] [dbu $core_x1] \
+    [expr {$top - [dbu $halo]}]]
+}
+lappend channel_boxes [list [dbu $detector_x] [dbu [expr {$detector_y - $detector_channel}]] [dbu $core_x1] \
+  [expr {[dbu $detector_y] - [dbu $halo]}]]
+foreach box $channel_boxes {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
 # PINS
 # West edge, north to south, in the hub's order. Bits run in ascending order southward. The clock pins sit
 # at mid-height, so that both clock trees start from the centre of the logic.

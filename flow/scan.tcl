@@ -1,9 +1,9 @@
 # SCAN CHAINS
-# Stitched by location after global placement. Chains never mix clock domains: clk_cfg gets chain 7 and
-# clk_core chains 0 to 6, so each domain's chains are as long as each other within one flop. Each domain's
-# flops are ordered in a serpentine over horizontal bands and the sequence is cut into equal pieces, so a
-# chain stays in one region of the block. The last flop drives scan_out through an AND with scan_en, which
-# keeps the output low in func as the RTL has it.
+# Chain 7 takes the clk_cfg registers and chains 0 to 6 the clk_core registers, as the constraints expect.
+# Within a domain the flops follow a serpentine over horizontal bands and are cut into equal pieces.
+# The last flop reaches scan_out through an AND with scan_en, which keeps the port low in func as the RTL
+# drives it.
+
 set block [ord::get_db_block]
 set scan_master sg13g2_sdfrbp_1
 set band_height 120.0

@@ -83,7 +83,9 @@ if {$hierarchical} {
 } else {
   synth -top tdp_top -flatten -run :fine
 }
-synth -top tdp_top -run fine:check
+# Carry chains map to a Kogge-Stone lookahead, from the flow scripts' own techmap file. With the default
+# ripple chains, the increment of a status counter missed the clock by 0.6 ns at the slow corner.
+synth -top tdp_top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # REGISTER NAMES

@@ -1,4 +1,4 @@
-read_db build/tdp_top/5_gpl.odb
+read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 
 # One pulse buffer macro turned to face the core edge.

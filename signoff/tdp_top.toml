@@ -2,10 +2,16 @@ include = "signoff/tdp_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_cfg is divided from the clk_core source and keeps a fixed phase to it.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[vars]
+build = "build/tdp_top"
+
 [files]
-synth = "build/tdp_top/1_synth.v"
-odb = "build/tdp_top/final.odb"
-gds = "build/tdp_top/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -62,3 +68,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Six taps a rail from the chip's TopMetal2 straps, on the TopMetal1 edge buses at W/6, W/2 and 5W/6.
+# scripts/power_taps.tcl prints these from the database.
+[power]
+sources.VDD = [
+  ["TopMetal1", 246.560, 14.000], ["TopMetal1", 739.680, 14.000], ["TopMetal1", 1232.800, 14.000],
+  ["TopMetal1", 246.560, 3025.120], ["TopMetal1", 739.680, 3025.120], ["TopMetal1", 1232.800, 3025.120],
+]
+sources.VSS = [
+  ["TopMetal1", 246.560, 40.000], ["TopMetal1", 739.680, 40.000], ["TopMetal1", 1232.800, 40.000],
+  ["TopMetal1", 246.560, 2999.120], ["TopMetal1", 739.680, 2999.120], ["TopMetal1", 1232.800, 2999.120],
+]

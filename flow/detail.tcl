@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $::env(FLOW_THREADS)
+set ::clock_tree_built 1
+load_stage 8_grt
+
+set block [ord::get_db_block]
+set_routing_resources
+if {![grt::have_routes]} {
+  error "8_grt holds no global routes"
+}
+
+# DETAILED ROUTE
+# Signals route on Metal2 to Metal5 and reach Metal1 only for pin access. TopMetal1 holds the grid.
+# With the global routes still overflowing, the router is stopped after 8 passes, and antenna repair gets
+# one round. The violations left are counted at sign-off.
+set route_options [list -verbose 1 -droute_end_iter 8 \
+  -output_drc $build_dir/9_route.drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_options
+
+# ANTENNAS
+# A diode that the router's wires call for goes in beside the gate, and the router runs again.
+for {set round 1} {$round <= 1} {incr round} {
+  if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} break
+  detailed_route {*}$route_options
+}
+
+# FILL
+# Fill cells only, because decap cells placed after routing can break spacing to wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_antennas -report_file $build_dir/9_route.antenna.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+source [file join $flow_dir checks.tcl]
+check_supply_pins
+
+save_stage 9_route
+estimate_parasitics -placement
+report_stage 9_route

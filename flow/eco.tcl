@@ -1,0 +1,115 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $::env(FLOW_THREADS)
+set ::clock_tree_built 1
+load_stage 9_route
+
+set block [ord::get_db_block]
+set_routing_resources
+source [file join $flow_dir checks.tcl]
+
+# EXTRACTED TIMING
+# The routed database's parasitics come from a session of their own, read at both corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/9_route.spef
+}
+
+proc violations {} {
+  set count 0
+  foreach clock {clk_core clk_cfg} {
+    foreach {corner side} {slow max slow min fast min} {
+      incr count [lindex [clock_slack $clock $corner $side] 2]
+    }
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [string trim [utl::teeStringEnd]]
+  if {$electrical ne ""} {
+    incr count
+  }
+  return $count
+}
+
+report_stage 10_eco_before
+set missed [violations]
+puts "timing and electrical misses on the routed database: $missed"
+
+if {$missed} {
+  # ECO ROUND
+  # Fill comes out so that repair has room. Cells that the repair leaves alone are locked while the new
+  # and resized ones are legalized, and every net on a cell that changed or moved is routed again.
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -hold -hold_margin 0.06
+
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $build_dir/10_eco.congestion.rpt -allow_congestion
+
+  # The first full pass still carries the violations of the capped route, so the ECO's route is capped
+  # at 4 passes.
+  set route_options [list -verbose 1 -droute_end_iter 4 \
+    -output_drc $build_dir/10_eco.drc.rpt]
+  detailed_route {*}$route_options
+  for {set round 1} {$round <= 1} {incr round} {
+    if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} break
+    detailed_route {*}$route_options
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+}
+
+# CHECKS
+check_antennas -report_file $build_dir/10_eco.antenna.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+check_supply_pins
+
+save_stage 10_eco
+if {$missed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build_dir/10_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/10_eco.spef
+  }
+}
+report_stage 10_eco

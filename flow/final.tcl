@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $::env(FLOW_THREADS)
+set ::clock_tree_built 1
+load_stage 10_eco
+
+# OUTPUTS
+# The database and the DEF are written before extraction, which drops the router's patches.
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
+
+# EXTRACTED TIMING
+# The kit's OpenRCX rules give one set of parasitics, read at both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage final
+check_antennas

@@ -1,0 +1,165 @@
+set design tdp_top
+set views_dir $::env(VIEWS_DIR)
+set check $::env(VIEWS_CHECK)
+
+# PORTS OF THE NETLIST VIEW
+# Each bit of every port, read from the declarations at the head of the written netlist.
+proc netlist_ports {} {
+  set netlist [open $::views_dir/$::design.v]
+  set ports {}
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*wire\s} $line]} break
+    if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);$} $line -> direction msb lsb name]} {
+      if {$msb eq ""} {
+        lappend ports $name
+      } else {
+        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+          lappend ports "$name\[$bit\]"
+        }
+      }
+    }
+  }
+  close $netlist
+  if {![llength $ports]} {
+    error "no port declarations in $::design.v"
+  }
+  return [lsort $ports]
+}
+
+proc compare_ports {view found} {
+  set expected [netlist_ports]
+  set found [lsort $found]
+  if {$found ne $expected} {
+    set missing {}
+    foreach port $expected {
+      if {$port ni $found} {
+        lappend missing $port
+      }
+    }
+    set extra {}
+    foreach port $found {
+      if {$port ni $expected} {
+        lappend extra $port
+      }
+    }
+    error "$view ports differ from the netlist: missing {$missing}, extra {$extra}"
+  }
+  puts "$view: [llength $found] signal ports, as in the netlist"
+}
+
+# LIBERTY VIEWS
+# Each corner's model is read back and one clock-to-output arc is timed through an instance of it. The
+# arc must shrink from slow to typical to fast, which it would not if a view had taken another corner's
+# timing.
+if {$check eq "liberty"} {
+  set corners {slow typ fast}
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $views_dir/${design}_$corner.lib
+  }
+
+  foreach corner $corners {
+    set cell [get_lib_cells -quiet ${design}_$corner/$design]
+    if {$cell eq ""} {
+      error "${design}_$corner.lib has no cell $design"
+    }
+    set ports {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+          lappend ports [get_name [$members next]]
+        }
+        $members finish
+      } elseif {[get_name $port] ni {VDD VSS}} {
+        lappend ports [get_name $port]
+      }
+    }
+    $iterator finish
+    compare_ports ${design}_$corner.lib $ports
+  }
+
+  set wrapper [file tempfile wrapper_file /tmp/views_wrapper.v]
+  puts $wrapper "module views_wrapper ();\n  $design block ();\nendmodule"
+  close $wrapper
+  read_verilog $wrapper_file
+  file delete $wrapper_file
+  link_design views_wrapper
+
+  foreach {from to role} {clk_core s_valid setup clk_core s_valid hold clk_core r_valid {Reg Clk to Q}} {
+    set roles {}
+    foreach edge [get_timing_edges -from block/$from -to block/$to] {
+      lappend roles [$edge role]
+    }
+    if {$role ni $roles} {
+      error "no $role arc from $from to $to"
+    }
+  }
+
+  report_edges -from block/clk_core -to block/r_valid
+  set edge [get_timing_edges -from block/clk_core -to block/r_valid]
+  foreach arc [$edge timing_arcs] {
+    # One maximum and one minimum delay for each corner, in corner order.
+    set delays [$edge arc_delays $arc]
+    if {[llength $delays] != 2 * [llength $corners]} {
+      error "clk_core to r_valid: [llength $delays] delays for [llength $corners] corners"
+    }
+    lassign $delays slow - typ - fast -
+    puts [format "clk_core %s to r_valid %s: slow %.3f ns, typ %.3f ns, fast %.3f ns" [$arc from_edge] \
+      [$arc to_edge] [expr {$slow * 1e9}] [expr {$typ * 1e9}] [expr {$fast * 1e9}]]
+    if {!($slow > $typ && $typ > $fast && $fast > 0)} {
+      error "clk_core to r_valid does not shrink from slow to typ to fast"
+    }
+  }
+
+# ABSTRACT
+# The abstract is read on top of the kit's technology LEF alone. Its supply pins must lie on TopMetal1,
+# where the chip's TopMetal2 straps reach them.
+} elseif {$check eq "lef"} {
+  read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $views_dir/$design.lef
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL"} {
+    error "$design.lef has no macro $design"
+  }
+  if {[$master getType] ne "BLOCK"} {
+    error "$design.lef: class [$master getType], not BLOCK"
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "$design.lef: %.2f x %.2f um" [expr {[$master getWidth] / double($units)}] \
+    [expr {[$master getHeight] / double($units)}]]
+
+  set ports {}
+  set supplies {}
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      lappend ports [$mterm getName]
+      continue
+    }
+    set shapes 0
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "TopMetal1"} {
+          error "$design.lef: supply pin [$mterm getName] has a shape off TopMetal1"
+        }
+        incr shapes
+      }
+    }
+    puts "$design.lef: [$mterm getName] $type, $shapes shapes on TopMetal1"
+    if {!$shapes} {
+      error "$design.lef: supply pin [$mterm getName] has no shape"
+    }
+    lappend supplies [$mterm getName] $type
+  }
+  if {[lsort -stride 2 $supplies] ne {VDD POWER VSS GROUND}} {
+    error "$design.lef: supply pins are {$supplies}, not VDD POWER and VSS GROUND"
+  }
+  compare_ports $design.lef $ports
+
+} else {
+  error "VIEWS_CHECK is $check, not liberty or lef"
+}
