@@ -11,16 +11,15 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # Signals route on Metal2 to Metal5 and reach Metal1 only for pin access. TopMetal1 holds the grid.
-# With the global routes still overflowing, the router is stopped after 8 passes, and antenna repair gets
-# one round. The violations left are counted at sign-off.
-set route_options [list -verbose 1 -droute_end_iter 8 \
+# The router is stopped after 20 passes, so that a route that does not converge still reaches sign-off,
+# which counts the violations left.
+set route_options [list -verbose 1 -droute_end_iter 20 \
   -output_drc $build_dir/9_route.drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_options
 
 # ANTENNAS
 # A diode that the router's wires call for goes in beside the gate, and the router runs again.
-for {set round 1} {$round <= 1} {incr round} {
-  if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} break
+if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
   detailed_route {*}$route_options
 }
 

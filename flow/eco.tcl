@@ -82,15 +82,10 @@ if {$missed} {
   puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
   global_route -end_incremental -congestion_report_file $build_dir/10_eco.congestion.rpt -allow_congestion
 
-  # The first full pass still carries the violations of the capped route, so the ECO's route is capped
-  # at 4 passes.
-  set route_options [list -verbose 1 -droute_end_iter 4 \
+  # Capped like the detailed route stage, so that the ECO always reaches sign-off.
+  set route_options [list -verbose 1 -droute_end_iter 20 \
     -output_drc $build_dir/10_eco.drc.rpt]
   detailed_route {*}$route_options
-  for {set round 1} {$round <= 1} {incr round} {
-    if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} break
-    detailed_route {*}$route_options
-  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   global_connect

@@ -48,6 +48,33 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+proc macro_pin {inst sides} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] in $sides} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+
+proc driven_cells {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst && ![[[$load getInst] getMaster] isBlock]} {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+
 foreach box $channel_boxes {
   lassign $box x0 y0 x1 y1
   set sides {}
@@ -61,7 +88,8 @@ foreach box $channel_boxes {
   set moved 0
   set members 0
   # Members: the cells of each macro's wrapper and the registers that its outputs load, and then every
-  # tie cell whose loads are all members or macros of the channel.
+  # tie cell and buffer whose loads are all members or macros of the channel. Timing-driven placement
+  # buffers the pin registers' nets, and a buffer left outside puts two wires through the mouth.
   set wrappers {}
   set members_of [dict create]
   foreach macro $sides {
@@ -76,11 +104,11 @@ foreach box $channel_boxes {
       }
     }
   }
-  set ties {}
+  set followers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      lappend ties $inst
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend followers $inst
       continue
     }
     foreach wrapper $wrappers {
@@ -95,47 +123,77 @@ foreach box $channel_boxes {
       lappend candidates $inst
     }
   }
-  foreach tie $ties {
-    set all_members 1
-    foreach iterm [$tie getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] ne $tie && ![dict exists $members_of [[$load getInst] getName]]} {
-          set all_members 0
+
+  # A buffer joins once every cell that it drives has joined, so chains of buffers take several passes.
+  set joined 1
+  while {$joined} {
+    set joined 0
+    foreach follower $followers {
+      if {[dict exists $members_of [$follower getName]]} continue
+      set loads 0
+      set all_members 1
+      foreach iterm [$follower getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] eq $follower} continue
+          incr loads
+          if {![dict exists $members_of [[$load getInst] getName]]} {
+            set all_members 0
+          }
         }
       }
-    }
-    if {$all_members} {
-      lappend candidates $tie
+      if {$loads && $all_members} {
+        dict set members_of [$follower getName] 1
+        lappend candidates $follower
+        set joined 1
+      }
     }
   }
 
+  # A cell that shares a small net with a macro pin goes beside that pin, at the macro's side of the
+  # channel, and so does a register that reaches the pin through one buffer of timing-driven placement.
+  # The clock net is left out by its size. Every other cell goes beside a cell that it drives, once that
+  # cell has moved. Left where the global placer put them, they would all land on the channel mouth.
+  set beside_pin {}
+  set beside_load {}
   foreach inst $candidates {
-    incr members
+    set pin [macro_pin $inst $sides]
+    if {$pin eq "" && [[$inst getMaster] isSequential]} {
+      foreach load [driven_cells $inst] {
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+          set pin [macro_pin $load $sides]
+        }
+        if {$pin ne ""} break
+      }
+    }
+    if {$pin ne ""} {
+      lappend beside_pin [list $inst $pin]
+    } else {
+      lappend beside_load [list $inst {}]
+    }
+  }
 
-    # A cell that shares a small net with a macro pin goes beside that pin, at the macro's side of the
-    # channel. The clock net is left out by its size.
+  foreach item [concat $beside_pin $beside_load] {
+    lassign $item inst pin
+    incr members
     lassign [$inst getLocation] x_placed y_placed
     set x $x_placed
     set y $y_placed
-    set pin {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] in $sides} {
-          set pin $other
-          break
-        }
-      }
-      if {$pin ne ""} break
-    }
     if {$pin ne ""} {
       set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
       set y [expr {[[[$pin getInst] getBBox] yMin] > $y1 ? $y1 : $y0}]
+    } else {
+      foreach load [driven_cells $inst] {
+        lassign [$load getLocation] x y
+        set x [expr {$x + [[$load getMaster] getWidth]}]
+        break
+      }
     }
+
+    # Cells keep one halo clear of the mouth. Legalization spreads a crowd at the mouth to both sides, and
+    # half of it would leave the channel.
     set master [$inst getMaster]
-    set x_inside [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+    set x_inside [expr {min(max($x, $x0 + $halo), $x1 - [$master getWidth])}]
     set y_inside [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
     if {$x_inside != $x_placed || $y_inside != $y_placed} {
       $inst setLocation $x_inside $y_inside
@@ -145,6 +203,68 @@ foreach box $channel_boxes {
   puts "channel at y [expr {$y0 / $units}] um: [llength $sides] macros, $members cells, $moved moved in"
   if {[llength $sides] == 0} {
     error "no macro borders the channel at y [expr {$y0 / $units}] um"
+  }
+}
+
+# SCAN ENABLE
+# The scan enable reaches each channel through one buffer at its mouth. The buffer tree of global placement
+# mixes loads inside and outside the channels, and repair would keep that, so the tree's nets would pass
+# each mouth about seventy times. Buffers left without loads are removed.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tree_nets [list $scan_enable]
+set tree_buffers {}
+set in_tree [dict create]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tree_buffers $inst
+      dict set in_tree [$inst getName] 1
+      lappend tree_nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+
+set index 0
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  set loads {}
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $in_tree [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set name scan_enable_channel_$index
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $scan_enable
+  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x0 + $halo}] [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "$name drives [llength $loads] loads"
+  incr index
+}
+
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst $tree_buffers {
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set tree_buffers [lsearch -all -inline -exact -not $tree_buffers $inst]
+    set removed 1
   }
 }
 

@@ -1,6 +1,7 @@
 # SCAN CHAINS
 # Chain 7 takes the clk_cfg registers and chains 0 to 6 the clk_core registers, as the constraints expect.
-# Within a domain the flops follow a serpentine over horizontal bands and are cut into equal pieces.
+# Within a domain the flops follow a serpentine over horizontal bands and are cut into equal pieces. The
+# flops of each pin channel form one run, so that a chain passes the channel mouth only twice.
 # The last flop reaches scan_out through an AND with scan_en, which keeps the port low in func as the RTL
 # drives it.
 
@@ -48,15 +49,110 @@ foreach inst [$block getInsts] {
   dict lappend domains $source [list $inst $x $y]
 }
 
+if {![info exists channel_boxes]} {
+  error "scan stitching needs the channel boxes of global placement"
+}
+
+proc channel_of {x y} {
+  set index 0
+  foreach box $::channel_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# SERPENTINE
+# Each channel takes one stop of the serpentine at its mouth. Its run follows the lower macro east and the
+# upper one back west.
 proc serpentine {flops band} {
   set keyed {}
+  set runs [dict create]
   foreach flop $flops {
     lassign $flop inst x y
+    set channel [channel_of $x $y]
+    if {$channel >= 0} {
+      dict lappend runs $channel $flop
+      continue
+    }
     set row [expr {int($y / $band)}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list $row $key [list $inst]]
+  }
+  dict for {channel members} $runs {
+    lassign [lindex $::channel_boxes $channel] x0 y0 x1 y1
+    set middle [expr {($y0 + $y1) / 2}]
+    set lower {}
+    set upper {}
+    foreach flop $members {
+      lassign $flop inst x y
+      if {$y < $middle} {
+        lappend lower [list $x $inst]
+      } else {
+        lappend upper [list $x $inst]
+      }
+    }
+    set run [concat [lmap item [lsort -integer -index 0 $lower] {lindex $item 1}] \
+      [lmap item [lsort -integer -decreasing -index 0 $upper] {lindex $item 1}]]
+    set row [expr {int($middle / $band)}]
+    set key [expr {$row % 2 ? -$x0 : $x0}]
+    lappend keyed [list $row $key $run]
   }
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Inserts a group so that exactly position flops precede it, or returns nothing if a run spans that point.
+proc insert_group {groups position group} {
+  set count 0
+  set index 0
+  foreach item $groups {
+    if {$count == $position} {
+      return [list [linsert $groups $index $group]]
+    }
+    if {$count > $position} {
+      return {}
+    }
+    incr count [llength $item]
+    incr index
+  }
+  if {$count == $position} {
+    return [list [linsert $groups end $group]]
+  }
+  return {}
+}
+
+# CUTS
+# The chains of a domain differ by one flop at most. A run that a cut would split moves along the
+# serpentine, to start or end at the cut, whichever is closer.
+proc keep_runs_whole {groups lengths} {
+  set cut 0
+  foreach length [lrange $lengths 0 end-1] {
+    incr cut $length
+    set start 0
+    set index 0
+    foreach group $groups {
+      set size [llength $group]
+      if {$start < $cut && $cut < $start + $size} {
+        set rest [lreplace $groups $index $index]
+        set choices [list [insert_group $rest $cut $group] [insert_group $rest [expr {$cut - $size}] $group]]
+        if {$cut - $start > $start + $size - $cut} {
+          set choices [lreverse $choices]
+        }
+        set moved [concat {*}$choices]
+        if {![llength $moved]} {
+          error "no place for a channel run of $size flops at chain cut $cut"
+        }
+        set groups [lindex $moved 0]
+        break
+      }
+      incr start $size
+      incr index
+    }
+  }
+  return $groups
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -66,12 +162,16 @@ dict for {domain chains} $chain_domains {
   if {![dict exists $domains $domain]} {
     error "no scan flops in $domain"
   }
-  set order [serpentine [dict get $domains $domain] [expr {$band_height * [$block getDbUnitsPerMicron]}]]
+  set groups [serpentine [dict get $domains $domain] [expr {$band_height * [$block getDbUnitsPerMicron]}]]
   set count [llength $chains]
-  set total [llength $order]
-  set start 0
+  set total [llength [concat {*}$groups]]
+  set lengths {}
   foreach chain $chains {
-    set length [expr {$total / $count + ($chain - [lindex $chains 0] < $total % $count ? 1 : 0)}]
+    lappend lengths [expr {$total / $count + ($chain - [lindex $chains 0] < $total % $count ? 1 : 0)}]
+  }
+  set order [concat {*}[keep_runs_whole $groups $lengths]]
+  set start 0
+  foreach chain $chains length $lengths {
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 

@@ -32,15 +32,24 @@ module tdp_sram_512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address loads only on an access of this bank, and the write data and
+  // byte mask only on a write. Banks of a half take the same address and two
+  // of them the same sample. With free-running registers synthesis shares one
+  // copy between banks in different channels, whose wires then cross the
+  // macros.
+  logic access_clk;
+  logic write_clk;
+
+  tdp_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (write | read),
+    .test_en   (test_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     addr_q <= addr;
   end
-
-  // The write data and byte mask load only on a write of this bank. Two banks
-  // of a half take the same sample, and with free-running registers synthesis
-  // shares one copy between their two channels, whose wires then cross the
-  // macros.
-  logic write_clk;
 
   tdp_clock_gate u_write_gate (
     .clk       (clk),

@@ -73,10 +73,10 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # scripts/power_taps.tcl prints these from the database.
 [power]
 sources.VDD = [
-  ["TopMetal1", 246.560, 14.000], ["TopMetal1", 739.680, 14.000], ["TopMetal1", 1232.800, 14.000],
-  ["TopMetal1", 246.560, 3025.120], ["TopMetal1", 739.680, 3025.120], ["TopMetal1", 1232.800, 3025.120],
+  ["TopMetal1", 246.640, 14.000], ["TopMetal1", 739.920, 14.000], ["TopMetal1", 1233.200, 14.000],
+  ["TopMetal1", 246.640, 3025.120], ["TopMetal1", 739.920, 3025.120], ["TopMetal1", 1233.200, 3025.120],
 ]
 sources.VSS = [
-  ["TopMetal1", 246.560, 40.000], ["TopMetal1", 739.680, 40.000], ["TopMetal1", 1232.800, 40.000],
-  ["TopMetal1", 246.560, 2999.120], ["TopMetal1", 739.680, 2999.120], ["TopMetal1", 1232.800, 2999.120],
+  ["TopMetal1", 246.640, 40.000], ["TopMetal1", 739.920, 40.000], ["TopMetal1", 1233.200, 40.000],
+  ["TopMetal1", 246.640, 2999.120], ["TopMetal1", 739.920, 2999.120], ["TopMetal1", 1233.200, 2999.120],
 ]
