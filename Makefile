@@ -183,7 +183,7 @@ ci-function:
 ci-early: $(BUILD)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_gpl.odb -j 8 --out build/signoff/ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan-selftest
+ci: ci-function ci-flow ci-early check-floorplan-selftest current-density-selftest
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks on the same design. Every step runs even when
@@ -308,3 +308,8 @@ reset-x:
 
 reset-x-selftest:
 	scripts/reset_x.sh --selftest $(NETLIST) $(SIM_BUILD)/reset_x_selftest
+
+# LAYOUT PICTURE
+# runs/tdp_top_routed.png in the README is written by this target from the final GDS.
+picture: $(BUILD)/final.gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/final.gds -rd picture=runs/tdp_top_routed.png

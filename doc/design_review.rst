@@ -158,11 +158,17 @@ Project findings
      - From a random start state an assertion in ``tdp_plane_store`` fires
        during the first reset.
      - low
-     - none yet: gate the assertion by reset
-     - run 003; open
+     - The RTL checks start after the first reset (commit ``6fc0112``).
+     - ``test=reset_min`` with a random initial state (Verilator
+       ``+verilator+rand+reset+2``, seeds 18, 3 and 7) passes with no
+       assertion, run 004
    * - 15
      - The global-route estimate after placement shows congestion at the
        mouths of the pulse-buffer channels (x = 820 to 870 um).
      - medium
-     - none yet: channel soft blockages or wider channels before routing
-     - run 002 congestion report; open
+     - One write-data register per bank, and the pin registers placed beside
+       their pins with the placer kept out of the channels; the overflow fell
+       from 7,034 to 4,844. Then address registers per bank, channel cells
+       and scan enable kept in their channel, and scan ordered by channel:
+       96 left, mostly in the middle band.
+     - run 004 congestion reports; the routed result is run 005

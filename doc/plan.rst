@@ -178,7 +178,7 @@ The core is a rectangle twice as tall as it is wide, sized for 53%
 utilization (standard-cell and macro area over core area at the start of
 placement). The plan took about 0.7 mm2 of cells, for a core of
 ``(0.70 + 1.34) / 0.53 = 3.85 mm2``. Synthesis with scan gave 0.91 mm2, so the
-core is ``(0.91 + 1.34) / 0.53 = 4.26 mm2``, or 1,459 x 2,918 um. The floorplan
+core is ``(0.92 + 1.34) / 0.53 = 4.26 mm2``, or 1,460 x 2,918 um. The floorplan
 script computes the outline from the synthesized netlist, and the outline is
 fixed at RTL freeze (below).
 
@@ -195,7 +195,7 @@ fixed at RTL freeze (below).
   column with its own pin channel opening west, and the two plane-store SRAMs
   sit beside it. The band is what the halves leave, 674 um of the 2,918 um
   core.
-* The west strip, ``1,459 - 784 - 20 = 655`` um wide, holds the logic. The
+* The west strip, ``1,460 - 784 - 20 = 656`` um wide, holds the logic. The
   I/O registers lie along the west pins, and the lanes, peak search and
   threshold at mid-height beside the plane store. The ingest write pipelines
   run north and south to the pair channels, each stage under 1.4 mm.
@@ -214,8 +214,9 @@ mouths (run 004).
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen at commit ``6fc0112``. At 53.0% utilization at the start of
-placement it gives this outline, which is now fixed:
+The RTL is frozen at commit ``e381677``, after the change that run 004 called
+for. At 53.0% utilization at the start of placement it gives this outline,
+which is now fixed:
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +227,13 @@ placement it gives this outline, which is now fixed:
      - height (um)
      - area (mm2)
    * - die
-     - 1,479.36
+     - 1,479.84
      - 3,039.12
-     - 4.496
+     - 4.497
    * - core
-     - 1,459.20
+     - 1,459.68
      - 2,918.16
-     - 4.258
+     - 4.260
 
 A later change of the RTL needs a reason from a report, a review or a failing
 test, and is recorded in ``runs/``.

@@ -18,10 +18,9 @@ set route_options [list -verbose 1 -droute_end_iter 20 \
 detailed_route {*}$route_options
 
 # ANTENNAS
-# A diode that the router's wires call for goes in beside the gate, and the router runs again.
-if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
-  detailed_route {*}$route_options
-}
+# No diodes go in on this pass: repair_antennas reroutes the nets it touches through the global router,
+# which did not finish for about 440 diodes in 13 minutes at the global-route stage. The antenna check at
+# sign-off counts the violations.
 
 # FILL
 # Fill cells only, because decap cells placed after routing can break spacing to wires.

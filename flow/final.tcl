@@ -3,6 +3,17 @@ set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
 load_stage 10_eco
 
+# NAMES
+# A net named like an instance stops Verilog readers (Yosys refuses the cell), so such a net is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "net $name renamed ${name}_net"
+  }
+}
+
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage final

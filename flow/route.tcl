@@ -26,8 +26,9 @@ global_route -congestion_iterations 10 -congestion_report_file $build_dir/8_grt.
 estimate_parasitics -global_routing
 
 # ANTENNAS
-# Diodes go in where a net breaks the rule on its global route. Each round reroutes the nets that it touched.
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+# No diodes go in on the global route. Here the router's reroute of the nets that repair_antennas touches
+# ran for over 13 minutes for about 440 diodes without finishing, on two placements, so antennas are left
+# to the detailed route stage.
 check_placement -verbose
 global_connect
 check_antennas -report_file $build_dir/8_grt.antenna.rpt

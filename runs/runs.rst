@@ -47,6 +47,25 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - n/a
      - n/a
      - n/a
+   * - 004
+     - detailed placement (placement d)
+     - 9948495
+     - +0.030
+     - 0
+     - +0.050
+     - 8,166
+     - not run
+     - 4.26
+   * - 005
+     - GDS (sign-off running)
+     - e381677
+     - -1.605
+     - -221
+     - +0.048
+     - 669
+     - 87 router
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
-(placement at 8.333 ns), run 003 (bench and mutants).
+(placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
+the SRAM column, six placements), run 005 (first full pass and sign-off).
