@@ -95,5 +95,44 @@ found 454 nets and 509 pins over the antenna rule, and sign-off counts them.
 Setup repair inside an incremental global route made no progress in 18
 minutes on placement d, so the route stage now repairs and then routes again.
 
-Not checked in this record: the full sign-off run, which is recorded in
-``runs/signoff.csv`` and ``signoff/pending`` once it has run.
+Sign-off
+--------
+
+``make signoff`` was started on this database (``signoff run`` at -j 8). The
+first start stopped in the netlist checks on a net named like an instance
+(above). The second had judged these checks when this record was written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - check
+     - result
+     - figure
+   * - lock, design, bench, coverage
+     - pass
+     - bench 16 of 16, lines and branches 100%
+   * - size, placement, grid, crossings, equiv, parasitics, corners
+     - pass
+     - equivalence compared with ``scan_en`` = 0
+   * - structure
+     - miss
+     - ``cfg_bresp[0]`` and ``cfg_rresp[0]`` constant, address bits 1:0 unread,
+       both as the specification has them; listed under ``[[allow]]`` since
+   * - antenna
+     - miss
+     - 452 nets, worst ratio 439.7 against 200 at SRAM ``A_DIN`` pins
+   * - electrical
+     - miss
+     - 549 pins over the slew limit, 212 over capacitance, 4 clock buffers at
+       fanout 16
+   * - slack
+     - miss
+     - func setup -4.087 ns at slow (552 of 13,733 endpoints), -3.42 ns at
+       typical, -3.01 ns at fast; hold passes everywhere, shift passes
+
+The worst setup path starts at ``scan_in[5]``: the configuration gives the
+scan ports a 10 ns input budget in every mode, which is longer than the func
+period, so the budget must be limited to shift mode with a func budget of
+its own. The gatesim, routing, power, IR, DRC, LVS and clock checks and the
+own scripts had not finished, so they are not recorded here.

@@ -63,6 +63,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Responses are OKAY (0) or SLVERR (2) only, in the interface specification, so bit 0 of each is 0.
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose bit 0 is 0"
+
+# The registers are 32-bit words, and address bits 1:0 are ignored by the specification.
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "byte addresses of 32-bit registers; bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -11,9 +11,11 @@ two lanes, about 58,000 logic cells and 11 SRAM macros.
 ![tdp_top after the first full pass](runs/tdp_top_routed.png)
 
 The block is **not signed off**. The first full pass (run 005) reached a GDS
-with 87 router violations, 452 antenna nets and a setup miss of 1.6 ns on
-extracted wires. Its full sign-off run had not finished when this was
-written. Every known miss is listed in `signoff/pending`.
+with 87 router violations, 452 antenna nets and a func setup miss of
+4.1 ns in sign-off (1.6 ns in the flow's own report, which leaves out the scan
+ports' budget). Its sign-off run had judged timing, equivalence, crossings,
+structure and antennas when this was written, and not yet the power, IR
+and decks. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,7 +31,7 @@ written. Every known miss is listed in `signoff/pending`.
 | placed clk_core WNS, slow | no worse than -0.42 ns | +0.053 ns | run 004, e381677 |
 | SRAM clock lead | 0.3 to 0.6 ns | 0.40 to 0.48 ns at slow, after the clock stage | run 005, e381677 |
 | global-route overflow | 0 | 669 after the clock trees | run 005, e381677 |
-| routed timing, both modes, slow and fast | not negative | missed: clk_core WNS -1.605 ns, TNS -221 ns at slow; hold +0.048 ns at fast; clk_cfg +1.48 ns (extracted, flow report) | run 005, e381677 |
+| routed timing, both modes, slow and fast | not negative | missed: func setup -4.087 ns at slow in sign-off (552 endpoints, worst from the scan_in budget); hold met at every corner; shift met | run 005, e381677 |
 | static IR drop at peak power | 1.6% per rail | not yet measured on run 005 (sign-off running) | run 005, e381677 |
 | current density at 1.25 x peak | 70% of the LEF limit | not yet measured on run 005 (sign-off running) | run 005, e381677 |
 | DRC, LVS | clean | not yet run on run 005 (sign-off running); the router leaves 87 violations | run 005, e381677 |
