@@ -134,5 +134,56 @@ first start stopped in the netlist checks on a net named like an instance
 The worst setup path starts at ``scan_in[5]``: the configuration gives the
 scan ports a 10 ns input budget in every mode, which is longer than the func
 period, so the budget must be limited to shift mode with a func budget of
-its own. The gatesim, routing, power, IR, DRC, LVS and clock checks and the
-own scripts had not finished, so they are not recorded here.
+its own. Later in the same run gate simulation, macros, power (115 mW at typical),
+IR (VDD 1.15%, VSS 1.04% against 1.6%), clocks, SDC, constraints and
+exceptions passed. Routing found 11 shorts to the supplies and 99 router-rule
+violations, and LVS one short between VDD, VSS and a clock net that follows
+from them. The DRC deck had not finished when this was written.
+
+The own checks on the same database all passed: the scan flush through the
+eight chains (6 x 862 and 861 clk_core flops in seven chains, 156 clk_cfg),
+the four-state reset simulation, current density at 1.25 times the sign-off
+currents (worst 59.5% of the LEF limit, a VDD Metal1 rail), and the clock
+report with extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 12 12 12 12
+
+   * - clock, corner
+     - sinks
+     - count
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - skew (ns)
+   * - clk_core, slow
+     - registers
+     - 6,031
+     - 2.932
+     - 3.160
+     - 3.518
+     - 0.586
+   * - clk_core, slow
+     - SRAMs
+     - 11
+     - 2.646
+     - 2.701
+     - 2.749
+     - 0.103
+   * - clk_cfg, slow
+     - registers
+     - 156
+     - 3.004
+     - 3.055
+     - 3.092
+     - 0.088
+   * - clk_core, fast
+     - registers
+     - 6,031
+     - 1.331
+     - 1.441
+     - 1.711
+     - 0.381
+
+The SRAM lead is 0.411 to 0.514 ns at slow (0.157 to 0.257 ns at fast).

@@ -14,8 +14,8 @@ The block is **not signed off**. The first full pass (run 005) reached a GDS
 with 87 router violations, 452 antenna nets and a func setup miss of
 4.1 ns in sign-off (1.6 ns in the flow's own report, which leaves out the scan
 ports' budget). Its sign-off run had judged timing, equivalence, crossings,
-structure and antennas when this was written, and not yet the power, IR
-and decks. Every known miss is listed in `signoff/pending`.
+structure, antennas, gate simulation, power, IR, LVS and the own checks when
+this was written, and not yet the DRC deck. Every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,12 +29,12 @@ and decks. Every known miss is listed in `signoff/pending`.
 | utilization at start of placement | 53% | 53.0% | run 004, e381677 |
 | outline (frozen) | north-south twice east-west | die 1,479.84 x 3,039.12 um, core 1,459.68 x 2,918.16 um | run 004, e381677 |
 | placed clk_core WNS, slow | no worse than -0.42 ns | +0.053 ns | run 004, e381677 |
-| SRAM clock lead | 0.3 to 0.6 ns | 0.40 to 0.48 ns at slow, after the clock stage | run 005, e381677 |
+| SRAM clock lead | 0.3 to 0.6 ns | 0.41 to 0.51 ns at slow, extracted, `make clock-report` (register skew 0.59 ns) | run 005, e381677 |
 | global-route overflow | 0 | 669 after the clock trees | run 005, e381677 |
 | routed timing, both modes, slow and fast | not negative | missed: func setup -4.087 ns at slow in sign-off (552 endpoints, worst from the scan_in budget); hold met at every corner; shift met | run 005, e381677 |
-| static IR drop at peak power | 1.6% per rail | not yet measured on run 005 (sign-off running) | run 005, e381677 |
-| current density at 1.25 x peak | 70% of the LEF limit | not yet measured on run 005 (sign-off running) | run 005, e381677 |
-| DRC, LVS | clean | not yet run on run 005 (sign-off running); the router leaves 87 violations | run 005, e381677 |
+| static IR drop at peak power | 1.6% per rail | VDD 1.15%, VSS 1.04% at 115 mW, typical corner (1.44% and 1.30% at 1.25 times) | run 005, e381677 |
+| current density at 1.25 x peak | 70% of the LEF limit | 59.5% worst (a Metal1 rail of VDD), `make current-density` | run 005, e381677 |
+| DRC, LVS | clean | DRC not judged yet; LVS 1 short, from 11 routing shorts to the supplies | run 005, e381677 |
 
 ## State
 
