@@ -78,16 +78,22 @@ set_input_delay {*}$cfg_clock -min 0.0 [get_ports rst_cfg_n]
 
 # SCAN
 # Chain 7 holds the clk_cfg registers and chains 0 to 6 the clk_core registers. In func the scan inputs
-# reach no register and the scan outputs are held low, because scan_en is 0.
+# reach no register and the scan outputs are held low, because scan_en is 0: the pins keep a budget of half
+# the clk_core period there, and 10 ns at the 40 ns shift period.
+if {$mode eq "func"} {
+  set scan_budget 4.0
+} else {
+  set scan_budget 10.0
+}
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock -max 10.0 $core_scan_inputs
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
-set_input_delay {*}$cfg_clock -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_clock -max $scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_clock -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_clock -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_clock -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports {scan_out[7]}]
 if {$mode eq "shift"} {
   set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]

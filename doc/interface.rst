@@ -69,11 +69,13 @@ combinational path from an input port to an output port.
    * - ``scan_in[7:0]``
      - in
      -
-     - scan chain inputs (shift mode, 10 ns input budget at 40 ns)
+     - scan chain inputs (shift mode, 10 ns input budget at 40 ns; in
+       functional mode they select nothing and hold a 4.0 ns budget)
    * - ``scan_out[7:0]``
      - out
      -
-     - scan chain outputs (shift mode, 10 ns output budget at 40 ns)
+     - scan chain outputs (shift mode, 10 ns output budget at 40 ns; in
+       functional mode they are low and hold a 4.0 ns budget)
 
 The AXI4-Lite ports are ``cfg_awaddr[11:0]``, ``cfg_awvalid``,
 ``cfg_awready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_wvalid``,

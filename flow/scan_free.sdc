@@ -3,7 +3,7 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk_core -max 10.0 [get_ports scan_en]
 set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
 
-# Scan shifts at 40 ns, and sign-off times its setup in shift mode. In this func session the shift budgets
-# would fail setup at 8.333 ns, so only their hold is repaired here.
-set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# Scan shifts at 40 ns, and sign-off times its setup in shift mode. In this func session the shift budget of
+# scan_en would fail setup at 8.333 ns, so only its hold is repaired here. The scan pins keep their func
+# budgets.
+set_false_path -setup -from [get_ports scan_en]

@@ -34,8 +34,16 @@ input_ns = [0.0, 8.3]
 
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# In func the scan pins select nothing; they keep a budget of half the clk_core period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "s_*"
