@@ -79,6 +79,11 @@ proc save_stage {name} {
 # WIRE RC
 # Layer resistance and capacitance come from the kit's technology LEF at minimum width. The slow corner takes
 # them 11% high and the fast corner 11% low, as the extraction corners of the sign-off parasitics.
+# The LEF gives 0.092 fF/um on Metal2 to Metal4. The kit's extraction rules gave the 2,207 routed nets longer
+# than 300 um in run 005 a median of 0.150 fF/um, since neighbours add coupling that the LEF leaves out, so
+# the estimate takes the LEF's capacitance 1.6 times.
+set wire_capacitance_factor 1.6
+
 proc set_wire_parasitics {} {
   set tech [ord::get_db_tech]
   foreach {corner scale} {slow 1.11 fast 0.89} {
@@ -86,7 +91,8 @@ proc set_wire_parasitics {} {
       set layer [$tech findLayer $name]
       set width [expr {[$layer getWidth] / 1000.0}]
       set resistance [expr {[$layer getResistance] / $width / 1000.0 * $scale}]
-      set capacitance [expr {([$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]) * $scale}]
+      set capacitance [expr {([$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]) * $scale
+        * $::wire_capacitance_factor}]
       set_layer_rc -corner $corner -layer $name -resistance $resistance -capacitance $capacitance
     }
     foreach name {Via1 Via2 Via3 Via4 TopVia1} {
