@@ -26,6 +26,69 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# CLOCK FANOUT
+# The tree builder holds leaf clusters to 8 sinks, but not the branches above them: in run 005 the two
+# halves of the clk_cfg tree and of one lane's accumulator tree drove 16 loads each. Such a net's loads are
+# cut into groups of 8 at most, in order along the net's longer side, and each group gets a buffer of the
+# driver's kind at its centre. Every branch of such a tree is split alike, so the tree stays balanced.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set master [[$driver getInst] getMaster]
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {$group * [llength $points] / $groups}]
+      set last [expr {($group + 1) * [llength $points] / $groups - 1}]
+      set members [lrange $points $first $last]
+      set name "[[$driver getInst] getName]_split_$group"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "[$net getName]_split_$group"]
+      $output setSigType CLOCK
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "clock fanout: [$net getName] had [llength $loads] loads, now $groups buffers"
+    incr split
+  }
+  return $split
+}
+split_clock_fanout 8
 estimate_parasitics -placement
 
 # ARRIVALS

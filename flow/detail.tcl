@@ -18,9 +18,8 @@ set route_options [list -verbose 1 -droute_end_iter 20 \
 detailed_route {*}$route_options
 
 # ANTENNAS
-# No diodes go in on this pass: repair_antennas reroutes the nets it touches through the global router,
-# which did not finish for about 440 diodes in 13 minutes at the global-route stage. The antenna check at
-# sign-off counts the violations.
+# The global-route stage placed diodes and jumpers; the ECO stage adds a diode at each pin that the
+# detailed routes still leave over the rule.
 
 # FILL
 # Fill cells only, because decap cells placed after routing can break spacing to wires.

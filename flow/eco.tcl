@@ -29,9 +29,66 @@ proc violations {} {
   return $count
 }
 
+# ANTENNA PINS
+# The gate pins that break an antenna rule on the routed wires, as {net instance pin} from the checker's report.
+proc antenna_pins {report} {
+  set handle [open $report]
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> inst term]} {
+      set pin [list $net $inst $term]
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+
+# A diode beside each such pin, on the pin's net. The detailed placer then finds it a free site nearby.
+proc insert_antenna_diodes {pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inserted 0
+  foreach pin $pins {
+    lassign $pin net_name inst_name term
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "antenna report names net $net_name, which the database lacks"
+    }
+    set found ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq $term
+          && [string map {\\ ""} [[$iterm getInst] getName]] eq [string map {\\ ""} $inst_name]} {
+        set found $iterm
+      }
+    }
+    if {$found eq ""} {
+      error "antenna report names $inst_name/$term on $net_name, which the database lacks"
+    }
+    lassign [$found getAvgXY] ok x y
+    set diode [odb::dbInst_create $block $master "antenna_diode_$inserted"]
+    [$diode findITerm A] connect $net
+    [$diode findITerm VDD] connect [$block findNet VDD]
+    [$diode findITerm VSS] connect [$block findNet VSS]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr inserted
+  }
+  return $inserted
+}
+
 report_stage 10_eco_before
 set missed [violations]
 puts "timing and electrical misses on the routed database: $missed"
+check_antennas -report_file $build_dir/10_eco_before.antenna.rpt
+set antenna_pins [antenna_pins $build_dir/10_eco_before.antenna.rpt]
+puts "gate pins over the antenna rule on the routed database: [llength $antenna_pins]"
+incr missed [llength $antenna_pins]
 
 if {$missed} {
   # ECO ROUND
@@ -46,6 +103,7 @@ if {$missed} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.06
+  puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins]"
 
   set unchanged {}
   foreach inst [$block getInsts] {

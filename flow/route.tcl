@@ -26,9 +26,11 @@ global_route -congestion_iterations 10 -congestion_report_file $build_dir/8_grt.
 estimate_parasitics -global_routing
 
 # ANTENNAS
-# No diodes go in on the global route. Here the router's reroute of the nets that repair_antennas touches
-# ran for over 13 minutes for about 440 diodes without finishing, on two placements, so antennas are left
-# to the detailed route stage.
+# Diodes and layer jumpers where the global routes break an antenna rule, with a margin of 10%. The router's
+# reroute of the touched nets ran for over 13 minutes without finishing in run 005 while it tried to clear
+# the remaining congestion as well; allowed to keep it, three rounds took 33 s and left 5 of 453 nets over
+# the rule on that design.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $build_dir/8_grt.antenna.rpt

@@ -78,10 +78,13 @@ chformal -remove
 delete {t:$print}
 
 # GENERIC SYNTHESIS
+# State machines keep the RTL's encoding (-nofsm). Recoded to one-hot, the peak finder's and the sequencers'
+# state registers had no partner in the RTL, and the sign-off comparison of the netlist with the RTL then
+# failed on 2,431 registers that read them; with the RTL's encoding it proves all but 12 of 21,871 points.
 if {$hierarchical} {
-  synth -top tdp_top -run :fine
+  synth -top tdp_top -nofsm -run :fine
 } else {
-  synth -top tdp_top -flatten -run :fine
+  synth -top tdp_top -flatten -nofsm -run :fine
 }
 # Carry chains map to a Kogge-Stone lookahead, from the flow scripts' own techmap file. With the default
 # ripple chains, the increment of a status counter missed the clock by 0.6 ns at the slow corner.
