@@ -49,35 +49,36 @@ proc antenna_pins {report} {
   return $pins
 }
 
-# A diode beside each such pin, on the pin's net. The detailed placer then finds it a free site nearby.
+# A diode beside each such pin, on the net that the pin is on now (repair may have buffered it since the
+# check). The detailed placer then finds the diode a free site nearby.
 proc insert_antenna_diodes {pins} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set inserted 0
+  set missing 0
   foreach pin $pins {
     lassign $pin net_name inst_name term
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      error "antenna report names net $net_name, which the database lacks"
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     }
-    set found ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq $term
-          && [string map {\\ ""} [[$iterm getInst] getName]] eq [string map {\\ ""} $inst_name]} {
-        set found $iterm
-      }
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+      puts "antenna pin $inst_name/$term is no longer in the design"
+      incr missing
+      continue
     }
-    if {$found eq ""} {
-      error "antenna report names $inst_name/$term on $net_name, which the database lacks"
-    }
-    lassign [$found getAvgXY] ok x y
+    set iterm [$inst findITerm $term]
+    lassign [$iterm getAvgXY] ok x y
     set diode [odb::dbInst_create $block $master "antenna_diode_$inserted"]
-    [$diode findITerm A] connect $net
+    [$diode findITerm A] connect [$iterm getNet]
     [$diode findITerm VDD] connect [$block findNet VDD]
     [$diode findITerm VSS] connect [$block findNet VSS]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     incr inserted
+  }
+  if {$missing > [llength $pins] / 10} {
+    error "$missing of [llength $pins] antenna pins were not found in the design"
   }
   return $inserted
 }
