@@ -183,7 +183,7 @@ ci-function:
 ci-early: $(BUILD)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_gpl.odb -j 8 --out build/signoff/ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan-selftest current-density-selftest
+ci: ci-function ci-flow ci-early check-floorplan-selftest current-density-selftest ir-map-selftest
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks on the same design. Every step runs even when
@@ -313,3 +313,23 @@ reset-x-selftest:
 # runs/tdp_top_routed.png in the README is written by this target from the final GDS.
 picture: $(BUILD)/final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/final.gds -rd picture=runs/tdp_top_routed.png
+
+# IR MAP
+# The worst static drop per tile of each supply net, from the sign-off IR check's node voltages, for the
+# run records.
+DIE_SIZE := 1479.84 3039.12
+
+.PHONY: ir-map ir-map-selftest
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_DIR)/ir/VDD.voltage.csv --net VDD --supply 1.2 --die $(DIE_SIZE) \
+	  > $(BUILD)/ir_map.VDD.txt
+	python3 scripts/ir_map.py $(SIGNOFF_DIR)/ir/VSS.voltage.csv --net VSS --supply 1.2 --die $(DIE_SIZE) \
+	  > $(BUILD)/ir_map.VSS.txt
+	tail -1 $(BUILD)/ir_map.VDD.txt $(BUILD)/ir_map.VSS.txt
+
+# The map must refuse a file with an unread line.
+ir-map-selftest:
+	if python3 scripts/ir_map.py tests/cases/ir_map/malformed.csv --net VDD --supply 1.2 --die 10 10; then \
+	  echo "ir_map read a malformed file"; exit 1; \
+	fi
+	@echo "ir_map self-test: passed"
