@@ -7,9 +7,11 @@ set block [ord::get_db_block]
 set_routing_resources
 
 # GLOBAL ROUTE
-# A small overflow is left in the middle band (runs/004). The router keeps going with it, and its
-# congestion report counts it. Further congestion iterations took about a minute each without clearing it.
-global_route -congestion_iterations 10 -congestion_report_file $build_dir/8_grt.congestion.rpt -verbose \
+# After the clock trees of run 006, ten congestion iterations left 584 gcells over capacity, nearly all nets
+# of the pulse-buffer write data crossing an SRAM upright, where Metal2 and Metal4 have no track; 100
+# iterations took 67 s and left none. Congestion stays allowed, so that the stage always ends and its
+# report counts what is left.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/8_grt.congestion.rpt -verbose \
   -allow_congestion
 estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
@@ -21,7 +23,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 detailed_placement
-global_route -congestion_iterations 10 -congestion_report_file $build_dir/8_grt.repair.congestion.rpt \
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/8_grt.repair.congestion.rpt \
   -allow_congestion
 estimate_parasitics -global_routing
 
