@@ -30,7 +30,9 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 }
 
 # CORE SIZE
-# Standard-cell area after scan replacement plus macro area fills 53% of a core twice as tall as wide.
+# The outline is frozen with the RTL (doc/plan.rst, RTL freeze): 53% of a core twice as tall as wide, for
+# the standard-cell area after scan replacement plus the macro area of the frozen RTL. The utilization
+# that the present netlist gives in it is reported, and the floorplan check holds it to 53% +/- 1.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,9 +44,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set target_utilization 0.53
-set core_width [snap [expr {sqrt(($cell_area + $macro_area) / $target_utilization / 2.0)}] $site_width]
-set core_height [snap [expr {2.0 * $core_width}] $row_height]
+set core_width 1459.68
+set core_height 2918.16
+if {abs($core_width - [snap $core_width $site_width]) > 1e-6 || abs($core_height - [snap $core_height $row_height]) > 1e-6} {
+  error "the frozen core is off the site grid"
+}
 puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
