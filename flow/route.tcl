@@ -7,23 +7,26 @@ set block [ord::get_db_block]
 set_routing_resources
 
 # GLOBAL ROUTE
-# After the clock trees of run 006, ten congestion iterations left 584 gcells over capacity, nearly all nets
-# of the pulse-buffer write data crossing an SRAM upright, where Metal2 and Metal4 have no track; 100
-# iterations took 67 s and left none. Congestion stays allowed, so that the stage always ends and its
-# report counts what is left.
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/8_grt.congestion.rpt -verbose \
+# The repairs run on a first global route with ten congestion iterations. With 100, each change that
+# repair made was routed again with up to 100 iterations: in run 006, repair_design took 20 minutes and
+# repair_timing made no pass in 19. The design is then routed again after the repairs.
+global_route -congestion_iterations 10 -congestion_report_file $build_dir/8_grt.congestion.rpt -verbose \
   -allow_congestion
 estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
 
 # REPAIR
-# The repairs run on the global routes, and the design is then routed again. Inside an incremental route
-# the first full pass made no progress in 18 minutes, so the route is simply run again after them.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/8_grt.repair.congestion.rpt \
+
+# The final global route gets 30 congestion iterations. After run 006's clock trees ten left 584 gcells
+# over capacity, nearly all of them one net crossing an SRAM upright, where Metal2 and Metal4 have no
+# track. On one placement 100 iterations cleared them in 67 s; on the frozen outline 100 took 22 minutes
+# and left 166, most of the gain in the first iterations. Congestion stays allowed, so that the stage
+# always ends and its report counts what is left.
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/8_grt.repair.congestion.rpt \
   -allow_congestion
 estimate_parasitics -global_routing
 
