@@ -7,16 +7,20 @@ set block [ord::get_db_block]
 set_routing_resources
 
 # GLOBAL ROUTE
-# The repairs run on a first global route with ten congestion iterations. With 100, each change that
-# repair made was routed again with up to 100 iterations: in run 006, repair_design took 20 minutes and
-# repair_timing made no pass in 19. The design is then routed again after the repairs.
+# The repairs start from a first global route with ten congestion iterations. With 100, each change that
+# repair_design made was routed again with up to 100 iterations, and it took 20 minutes in run 006. The
+# design is routed again after the repairs.
 global_route -congestion_iterations 10 -congestion_report_file $build_dir/8_grt.congestion.rpt -verbose \
   -allow_congestion
 estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
 
 # REPAIR
+# Slew and capacitance are repaired on the global routes. Timing repair runs on placement estimates:
+# on the global routes of run 006 it made no pass in 28 minutes, each move rerouting its nets
+# in a design with 778 gcells over capacity. The ECO stage repairs timing again on extracted wires.
 repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 detailed_placement
