@@ -194,7 +194,7 @@ OWN_CHECKS := check-floorplan clock-report scan-flush reset-x current-density
 .PHONY: signoff power-taps
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 12 --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
