@@ -6,7 +6,6 @@
 # drives it.
 
 set block [ord::get_db_block]
-set scan_master sg13g2_sdfrbp_1
 set band_height 120.0
 set chain_domains {clk_core {0 1 2 3 4 5 6} clk_cfg {7}}
 
@@ -38,9 +37,12 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Every scan flop of any size: repair during global placement sizes some up (sg13g2_sdfrbp_2), and in run
+# 006 the 20 flops so sized were left off the chains, scan input on their own output.
 set domains {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_master} continue
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
   set source [clock_source [$inst findITerm CLK]]
   if {![dict exists $chain_domains $source]} {
     error "scan flop [$inst getName] is clocked from '$source', which has no chain"

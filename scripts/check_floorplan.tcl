@@ -329,9 +329,16 @@ proc output_port {net} {
   return ""
 }
 
+# A scan flop is any cell with a scan input and a scan enable, of any drive strength, since repair sizes
+# some up (sg13g2_sdfrbp_2).
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+
 set scan_flops 0
 foreach inst $cells {
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+  if {[is_scan_flop $inst]} {
     incr scan_flops
   }
 }
@@ -350,7 +357,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     set inst [[lindex $next 0] getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+    if {![is_scan_flop $inst]} {
       set end [output_port [[$inst findITerm X] getNet]]
       break
     }
