@@ -84,7 +84,8 @@ Plan review
      - Concentric buses, jumpers at four times the density minimum, explicit
        split of the IR budget.
      - ``signoff`` ir at the peak window, and the current-density script at
-       the jumpers and taps.
+       the jumpers and taps: run 006, VDD 1.25%, VSS 1.15% of 1.6%;
+       current density 57.8% of the 70% bar (``make current-density``).
    * - 9
      - The phase of ``clk_cfg`` against ``clk_core`` had no budget; a 0.13 to
        0.45 ns lag turns a +0.03 ns hold slack into -0.10 ns.
@@ -92,13 +93,14 @@ Plan review
      - The chip delivers ``clk_cfg`` 0 to 0.5 ns after ``clk_core``,
        modelled as source latency in both modes.
      - ``signoff`` timing, setup and hold between the clocks at slow and
-       fast.
+       fast: run 006, hold between the clocks passes at every corner; setup between them fails at slow, where the worst func path runs from clk_cfg to clk_core (-8.171 ns, mostly routing detours, runs/006).
    * - 10
      - TopMetal1 spread evenly puts only 40 um per rail over the logic, and a
        load at mid-height drops about 30 mV against 19.2 mV.
      - medium
      - Most strap width over the west logic strip; 19.2 mV split 11 / 3 / 5.
-     - ``signoff`` ir at the peak window, with the drop map in ``runs/``.
+     - ``signoff`` ir at the peak window, with the drop map in ``runs/``:
+       run 006, worst VDD drop 15.1 mV (1.25%) (``runs/006-ir-map.txt``).
 
 Second review
 -------------
@@ -171,4 +173,8 @@ Project findings
        from 7,034 to 4,844. Then address registers per bank, channel cells
        and scan enable kept in their channel, and scan ordered by channel:
        96 left, mostly in the middle band.
-     - run 004 congestion reports; the routed result is run 005
+     - run 004 congestion reports; the routed result is run 005. Open: on
+       the frozen outline run 006 placed with an overflow of 25, but after
+       the clock trees the global route overflowed by 778 (middle band and
+       the channel mouths), and the detours cost up to 8 ns of setup on
+       extracted wires

@@ -236,7 +236,9 @@ which is now fixed:
      - 4.260
 
 A later change of the RTL needs a reason from a report, a review or a failing
-test, and is recorded in ``runs/``.
+test, and is recorded in ``runs/``. The floorplan builds this outline as it
+stands. Synthesis without state recoding (run 006) fills it to 53.48% at the
+start of placement, which the floorplan check holds to 53% +/- 1.
 
 Pins
 ^^^^

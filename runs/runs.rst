@@ -57,7 +57,7 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - not run
      - 4.26
    * - 005
-     - GDS (sign-off running)
+     - sign-off (stopped in the DRC deck)
      - e381677
      - -1.605
      - -221
@@ -66,6 +66,17 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 87 router
      - 4.26
 
+   * - 006
+     - sign-off, clean checkout
+     - 1a405d0
+     - -7.294
+     - -1,811
+     - +0.001
+     - 778 after the clock trees
+     - 0 router
+     - 4.26
+
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
-the SRAM column, six placements), run 005 (first full pass and sign-off).
+the SRAM column, six placements), run 005 (first full pass and sign-off), run 006 (fixes from run 005 and
+``make signoff`` from a clean checkout).

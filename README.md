@@ -8,45 +8,53 @@ reports the cells that pass an ordered-statistic threshold across range and a
 peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 58,000 logic cells and 11 SRAM macros.
 
-![tdp_top after the first full pass](runs/tdp_top_routed.png)
+![tdp_top routed, run 006](runs/tdp_top_routed.png)
 
-The block is **not signed off**. The first full pass (run 005) reached a GDS
-with 87 router violations, 452 antenna nets and a func setup miss of
-4.1 ns in sign-off (1.6 ns in the flow's own report, which leaves out the scan
-ports' budget). Its sign-off run had judged timing, equivalence, crossings,
-structure, antennas, gate simulation, power, IR, LVS and the own checks when
-this was written, and not yet the DRC deck. Every known miss is listed in `signoff/pending`.
+The block is **not signed off**. Run 006, `make signoff` from a clean
+checkout at commit 1a405d0, reached a GDS with no router violation, clean LVS
+and the netlist proved against the RTL, and misses func setup by 8.2 ns at the
+slow corner: after the clock trees the global route overflows, and the detours
+make long nets that the repairs did not buffer. It also leaves 31 antenna
+nets, slew and capacitance misses, and the clock skew of one port register.
+The own checks miss the SRAM clock lead after routing and find 20 flops off
+the scan chains. Every known miss is listed in `signoff/pending`; the run is
+in `runs/006-clean-signoff.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, run 003, 6fc0112 |
-| bench runs on RTL | all pass | 12 of 12 | `make ci-function`, 6fc0112 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | `make ci-function`, 6fc0112 |
-| line and branch coverage | 90% each | 100%, 100% | `make ci-function`, 6fc0112 |
-| logic cells | about 31,000 (ceiling 62,000) | 56,647 instances after synthesis, scan and ties | run 004, e381677 |
-| utilization at start of placement | 53% | 53.0% | run 004, e381677 |
+| bench runs on RTL and netlists | all pass | 12 of 12 on the RTL; every run on both netlists (gatesim) | sign-off, run 006, 1a405d0 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control | sign-off, run 006, 1a405d0 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 006, 1a405d0 |
+| logic cells | about 31,000 (ceiling 62,000) | 60,337 instances after synthesis, scan and ties | run 006, 1a405d0 |
+| utilization at start of placement | 53% | 53.48% | run 006, 1a405d0 |
 | outline (frozen) | north-south twice east-west | die 1,479.84 x 3,039.12 um, core 1,459.68 x 2,918.16 um | run 004, e381677 |
-| placed clk_core WNS, slow | no worse than -0.42 ns | +0.053 ns | run 004, e381677 |
-| SRAM clock lead | 0.3 to 0.6 ns | 0.41 to 0.51 ns at slow, extracted, `make clock-report` (register skew 0.59 ns) | run 005, e381677 |
-| global-route overflow | 0 | 669 after the clock trees | run 005, e381677 |
-| routed timing, both modes, slow and fast | not negative | missed: func setup -4.087 ns at slow in sign-off (552 endpoints, worst from the scan_in budget); hold met at every corner; shift met | run 005, e381677 |
-| static IR drop at peak power | 1.6% per rail | VDD 1.15%, VSS 1.04% at 115 mW, typical corner (1.44% and 1.30% at 1.25 times) | run 005, e381677 |
-| current density at 1.25 x peak | 70% of the LEF limit | 59.5% worst (a Metal1 rail of VDD), `make current-density` | run 005, e381677 |
-| DRC, LVS | clean | DRC not judged yet; LVS 1 short, from 11 routing shorts to the supplies | run 005, e381677 |
+| placed clk_core WNS, slow | no worse than -0.42 ns | +0.003 ns | run 006, 1a405d0 |
+| SRAM clock lead | 0.3 to 0.6 ns | missed: 0.08 to 0.85 ns at slow, extracted (register skew 1.24 ns), `make clock-report` | run 006, 1a405d0 |
+| global-route overflow | 0 | 25 after placement, 778 after the clock trees | run 006, 1a405d0 |
+| routed timing, both modes, slow and fast | not negative | missed: func setup -8.171 ns at slow (1,100 endpoints) and -1.354 ns at typical; fast setup, hold at every corner and shift met | sign-off, run 006, 1a405d0 |
+| netlist against RTL | proved | proved, 12 of 21,871 points on random cycles | sign-off, run 006, 1a405d0 |
+| static IR drop at peak power | 1.6% per rail | VDD 1.25%, VSS 1.15% at 127 mW, typical corner | sign-off, run 006, 1a405d0 |
+| current density at 1.25 x peak | 70% of the LEF limit | 57.8% worst (a Metal1 rail of VSS), `make current-density` | run 006, 1a405d0 |
+| antennas | none | 31 nets | sign-off, run 006, 1a405d0 |
+| scan chains | every flop on a chain, flushed | missed: 20 resized flops left off the chains (fixed in the stitching since, not yet run), `make scan-flush` | run 006, 1a405d0 |
+| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 006, 1a405d0 |
+| routing, LVS | clean | clean | sign-off, run 006, 1a405d0 |
+| DRC | clean | not judged when this was written: the deck was still running | sign-off, run 006, 1a405d0 |
 
 ## State
 
-The RTL is frozen (doc/plan.rst, RTL freeze), with the outline above. The
-testbench passes on the RTL, with full line and branch coverage and three
-mutant survivors that no bench run at two lanes can tell apart (runs/003 and
-the notes in `tb/tdp_tb.sv`). The flow runs from synthesis to GDS and the
-hand-off views. Routability was the open problem, and run 004 found its
-causes: a global-route overflow of 96 is left after placement. The first full pass (run 005) misses setup by 1.6 ns on
-extracted wires, mostly on the new access clock gates of the pulse-buffer
-banks, and antenna repair is not yet in the flow. Design-review findings 12 and 13 are
-still open (doc/design_review.rst).
+The RTL is frozen (doc/plan.rst, RTL freeze), with the outline above, and
+the floorplan builds that outline. The testbench passes on the RTL and both
+netlists, with full line and branch coverage and three mutant survivors that
+no bench run at two lanes can tell apart (runs/003 and the notes in
+`tb/tdp_tb.sv`). The flow runs from synthesis to GDS and the hand-off views,
+with antenna repair at global route and in the ECO stage. The open problem is
+routability after the clock trees, which drives the setup, slew and antenna
+misses (runs/006, "What run 006 leaves open"). Design-review findings 12, 13
+and 15 are still open (doc/design_review.rst).
 
 ## Use
 
@@ -66,6 +74,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make clock-report` | skew and insertion delay of each clock at registers and SRAM pins, slow and fast |
 | `make scan-flush`, `make reset-x` | shift patterns through every scan chain, and a four-state reset simulation, on the final netlist (Icarus) |
 | `make current-density` | holds every rail, strap and via to 70% of the LEF limit at 1.25 times the sign-off currents |
+| `make ir-map` | the worst static drop per tile of each supply net, from the sign-off node voltages |
 
 Each own check has a `-selftest` target that must see it fail on a broken
 input. `.ci/run` runs the CI steps on a clean checkout. Stage databases go to
