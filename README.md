@@ -64,7 +64,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan and current-density checks |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan and current-density checks and the IR map |
 | `make bench` | every bench run on the RTL, in Verilator |
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
 | `make final gds` | clock trees, global and detailed route, fill, the ECO stage, final database and GDS |
