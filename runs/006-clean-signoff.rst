@@ -189,11 +189,19 @@ RTL, and routing and LVS are clean:
      - clk_core port skew 0.717 ns at slow against 0.5 (``beat_sent``);
        5 clock pins over 150 ps of slew at typical (worst 526 ps)
    * - drc
-     - not judged
-     - the deck was still running when this was written
+     - pass
+     - the kit's deck found nothing (2,417 s into the run); sign-off notes
+       that density was not checked
    * - record
      - miss
      - no ``runs/signoff.csv`` to compare with
+
+The run ended ``SIGNOFF FAIL tdp_top (not signed off): 21 passed; failed:
+rtl, routing, drc, lvs, clocks; open: antenna, slack, electrical, record``,
+in 1 h 47 min from detailed routing to the end of the own checks. Four of
+the failures are rows of run 005's pending list that nothing failed under
+any more; clocks is a new miss. ``signoff/pending`` now lists exactly the
+misses of run 006.
 
 The worst setup path (``build/signoff/tdp_top/timing/func/slow_1p08V_125C/setup.rpt``,
 clock buffers left out) crosses from clk_cfg to clk_core::

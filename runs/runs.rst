@@ -67,7 +67,7 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 4.26
 
    * - 006
-     - sign-off, clean checkout
+     - sign-off, clean checkout (SIGNOFF FAIL)
      - 1a405d0
      - -7.294
      - -1,811

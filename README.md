@@ -16,6 +16,10 @@ and the netlist proved against the RTL, and misses func setup by 8.2 ns at the
 slow corner: after the clock trees the global route overflows, and the detours
 make long nets that the repairs did not buffer. It also leaves 31 antenna
 nets, slew and capacitance misses, and the clock skew of one port register.
+The DRC deck found nothing. The run's verdict was SIGNOFF FAIL: besides those
+misses, four rows of the earlier pending list (rtl, routing, drc, lvs) had
+nothing left under them, and clocks had no row; the list now holds exactly
+the misses.
 The own checks miss the SRAM clock lead after routing and find 20 flops off
 the scan chains. Every known miss is listed in `signoff/pending`; the run is
 in `runs/006-clean-signoff.rst`.
@@ -42,7 +46,7 @@ in `runs/006-clean-signoff.rst`.
 | scan chains | every flop on a chain, flushed | missed: 20 resized flops left off the chains (fixed in the stitching since, not yet run), `make scan-flush` | run 006, 1a405d0 |
 | four-state reset simulation | no control output unknown | passed, `make reset-x` | run 006, 1a405d0 |
 | routing, LVS | clean | clean | sign-off, run 006, 1a405d0 |
-| DRC | clean | not judged when this was written: the deck was still running | sign-off, run 006, 1a405d0 |
+| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 006, 1a405d0 |
 
 ## State
 
