@@ -85,7 +85,7 @@ Plan review
        split of the IR budget.
      - ``signoff`` ir at the peak window, and the current-density script at
        the jumpers and taps: run 006, VDD 1.25%, VSS 1.15% of 1.6%;
-       current density 57.8% of the 70% bar (``make current-density``).
+       current density at most 57.8% of the LEF limit, against 70% (``make current-density``).
    * - 9
      - The phase of ``clk_cfg`` against ``clk_core`` had no budget; a 0.13 to
        0.45 ns lag turns a +0.03 ns hold slack into -0.10 ns.

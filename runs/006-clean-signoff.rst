@@ -238,7 +238,8 @@ the commands of their make targets:
      - figure
    * - current density
      - pass
-     - worst 57.8% of the 70% bar (a Metal1 rail of VSS; VDD 57.5%)
+     - worst 57.8% of the LEF limit, against 70% (a Metal1 rail of VSS;
+       VDD 57.5%)
    * - reset-x
      - pass
      - no control output unknown after reset
