@@ -194,7 +194,11 @@ RTL, and routing and LVS are clean:
        that density was not checked
    * - record
      - miss
-     - no ``runs/signoff.csv`` to compare with
+     - no ``runs/signoff.csv`` to compare with. ``runs/signoff.csv`` was
+       then written by ``signoff run --only
+       size,placement,slack,power,ir,goals --record`` on the same final
+       database (its goals item fails there, since that run has no bench);
+       its eight figures equal the full run's
 
 The run ended ``SIGNOFF FAIL tdp_top (not signed off): 21 passed; failed:
 rtl, routing, drc, lvs, clocks; open: antenna, slack, electrical, record``,
