@@ -64,10 +64,19 @@ proc read_constraints {file} {
   }
 }
 
+# FLOW SLEW LIMIT
+# The Liberty limit at the slow corner is 2.507 ns. On run 008's final global routes 1,714 pins were over
+# 1.2 ns, mostly weak gates on long wires, and its worst setup paths ran through them (an o21ai_1 on 0.27 pF
+# with 3.2 ns of delay, into a clock gate's enable). The flow holds every pin to 1.0 ns, so that each
+# repair_design, above all the one on the global routes, sizes up or buffers such drivers. Sign-off keeps
+# the Liberty limit.
+set flow_max_transition 1.0
+
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
   read_constraints $::env(SDC_FILE)
   read_constraints [file join $::flow_dir scan_free.sdc]
+  set_max_transition $::flow_max_transition [current_design]
   set_dont_use $::dont_use_cells
   set_wire_parasitics
 }
@@ -84,9 +93,20 @@ proc save_stage {name} {
 # the estimate takes the LEF's capacitance 1.6 times.
 set wire_capacitance_factor 1.6
 
+# Placement estimates follow Steiner trees, and the global router's detours come on top. On run 008's final
+# global routes, two-pin nets longer than 100 um ran a median of 1.41 times their half-perimeter (1.43 over
+# all signal nets), and the worst setup paths after the first global route ran through nets at 1.75 to 1.9
+# times their estimate. Signal wires are therefore estimated 1.3 times as long, so that repair before
+# routing sees the routed loads. Clock wires, routed as the tree lays them, keep the plain estimate.
+# From run 008's global placement, this took the setup slack at the first global route from -2.953 ns
+# (total -451 ns) to -2.017 ns (total -176 ns).
+set signal_detour_factor 1.3
+
 proc set_wire_parasitics {} {
   set tech [ord::get_db_tech]
   foreach {corner scale} {slow 1.11 fast 0.89} {
+    set signal_r 0.0
+    set signal_c 0.0
     foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
       set layer [$tech findLayer $name]
       set width [expr {[$layer getWidth] / 1000.0}]
@@ -94,12 +114,18 @@ proc set_wire_parasitics {} {
       set capacitance [expr {([$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]) * $scale
         * $::wire_capacitance_factor}]
       set_layer_rc -corner $corner -layer $name -resistance $resistance -capacitance $capacitance
+      if {$name in {Metal2 Metal3 Metal4}} {
+        set signal_r [expr {$signal_r + $resistance / 3.0}]
+        set signal_c [expr {$signal_c + $capacitance / 3.0}]
+      }
     }
     foreach name {Via1 Via2 Via3 Via4 TopVia1} {
       set layer [$tech findLayer $name]
       set_layer_rc -corner $corner -via $name -resistance [expr {[$layer getResistance] / 1000.0 * $scale}]
     }
-    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4}
+    # The mean of Metal2 to Metal4, as set_wire_rc -layers gives it, times the detour factor.
+    set_wire_rc -corner $corner -signal -resistance [expr {$signal_r * $::signal_detour_factor}] \
+      -capacitance [expr {$signal_c * $::signal_detour_factor}]
     set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
   }
 }

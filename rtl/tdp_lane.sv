@@ -8,6 +8,7 @@ module tdp_lane (
   input  logic [4:0]  rate,
   input  logic [1:0]  group,
   input  logic [5:0]  pulse,
+  input  logic        first,         // pulse == 0
   input  logic [1:0]  slot,
   input  logic [31:0] rate_d,
   input  logic [31:0] seed,
@@ -18,7 +19,6 @@ module tdp_lane (
 );
 
   logic issue;
-  logic first;
   logic [31:0] w_current;
   logic signed [17:0] term_re;
   logic signed [17:0] term_im;
@@ -36,7 +36,6 @@ module tdp_lane (
   logic [8:0] final_addr;
 
   assign issue = step & lane_on;
-  assign first = (pulse == 6'd0);
 
   // PHASOR RECURSION
   tdp_phasor_gen u_phasor_gen (

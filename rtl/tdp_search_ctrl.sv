@@ -28,6 +28,7 @@ module tdp_search_ctrl #(
   output logic                  step,
   output logic [1:0]            group,
   output logic [5:0]            pulse,
+  output logic                  first,          // pulse == 0, from its own register
   output logic [1:0]            slot,
   output logic [31:0]           seed,
   output logic [31:0]           sample,
@@ -320,6 +321,9 @@ module tdp_search_ctrl #(
     if (issue) begin
       group <= group_next;
       pulse <= pulse_next;
+      // The lanes' seed selects fan out from this bit to every multiplier input; a
+      // register of its own keeps the pulse compare off that path.
+      first <= pulse_next == 6'd0;
       slot  <= slot_next;
       seed  <= seeds[slot_next];
       if (slot_next == 2'd0) begin

@@ -241,6 +241,7 @@ module tdp_top #(
   logic                step;
   logic [1:0]          group;
   logic [5:0]          pulse;
+  logic                first;
   logic [1:0]          slot;
   logic [31:0]         seed;
   logic [31:0]         sample;
@@ -281,6 +282,7 @@ module tdp_top #(
     .step              (step),
     .group             (group),
     .pulse             (pulse),
+    .first             (first),
     .slot              (slot),
     .seed              (seed),
     .sample            (sample),
@@ -314,6 +316,7 @@ module tdp_top #(
       .rate         (lane_rate[i*5 +: 5]),
       .group        (group),
       .pulse        (pulse),
+      .first        (first),
       .slot         (slot),
       .rate_d       (lane_rate_d[i*32 +: 32]),
       .seed         (seed),
