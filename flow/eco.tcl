@@ -115,8 +115,15 @@ if {$missed} {
   }
   est::set_parasitics_src detailed_routing
   repair_timing -hold -hold_margin 0.06
-  # No setup repair: in run 007 it resized 2,572 cells on those estimates, the reroute of the 8,233 nets that it touched
-  # took new detours, and the worst setup slack went from -4.23 ns on the routed wires to -12.19 ns.
+  # Setup is repaired on the same parasitics by sizing up and pin swaps only, which add no cell and move
+  # little. In run 007 a full repair on global-route estimates resized 2,572 cells, the reroute of the 8,233
+  # nets that it touched took new detours, and the worst slack went from -4.23 ns to -12.19 ns. On run 009's
+  # routed database the repairs above alone took the extracted setup slack from -0.201 ns to -1.852 ns
+  # (fanout buffers of sg13g2_buf_1 on the lanes' pulse-0 flag); with this step at a margin of 0.05 ns it
+  # resized 98 cells in 35 s and the extracted slack after the reroute was -0.147 ns (2 endpoints), about
+  # 0.15 ns short of what the resizer saw, since rerouted nets lose their extracted wires. The margin is
+  # 0.2 ns to cover that.
+  repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap" -repair_tns 100
   puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins]"
 
   set unchanged {}
