@@ -181,4 +181,8 @@ Project findings
        the band moved: 722 on the first global route after the clock trees
        and 1 on the final one, detailed route clean, setup -2.76 ns at slow
        on extracted wires. Closed for routability; the setup miss is listed
-       in ``signoff/pending``
+       in ``signoff/pending``. Runs 009 and 010, with detour-aware wire
+       estimates, a flow slew limit and setup sizing in the ECO stage: 318
+       on the first global route after the clock trees, all single tracks in
+       gcells of no capacity, detailed route clean, setup -0.095 ns at slow
+       on 3 endpoints (``runs/010-eco-setup-repair.rst``)

@@ -246,6 +246,14 @@ test, and is recorded in ``runs/``. The floorplan builds this outline as it
 stands. Synthesis without state recoding (run 006) fills it to 53.48% at the
 start of placement, which the floorplan check holds to 53% +/- 1.
 
+Changes after the freeze:
+
+- run 009: the lanes' pulse-0 flag (``first``) comes from a register of its
+  own in the search control, beside ``pulse``, in place of a compare of
+  ``pulse`` in each lane. In run 008's sign-off 507 of the 754 setup misses at
+  slow ran from the pulse register through that compare into the seed selects
+  of the phasor multipliers (``runs/009-detour-estimates.rst``).
+
 Pins
 ^^^^
 

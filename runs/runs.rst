@@ -93,10 +93,31 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 722 after the clock trees, 1 final
      - 0
      - 4.26
+   * - 009
+     - sign-off, clean checkout (SIGNOFF FAIL: record held run 008's figures)
+     - e5ab743
+     - -1.980
+     - -358
+     - +0.082
+     - 318 after the clock trees, 318 final (gcells of no capacity)
+     - 0
+     - 4.26
+   * - 010
+     - sign-off, run 009's routed database through a new ECO stage (SIGNOFF OPEN)
+     - c431bd2
+     - -0.095
+     - -0.140
+     - +0.081
+     - as run 009
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
 the SRAM column, six placements), run 005 (first full pass and sign-off), run 006 (fixes from run 005 and
 ``make signoff`` from a clean checkout), run 007 (``make signoff`` from a clean
 checkout with the scan fix), run 008 (the middle band moved into the east
-column, floorplan trials, ``make signoff`` from a clean checkout).
+column, floorplan trials, ``make signoff`` from a clean checkout), run 009
+(detour-aware wire estimates, a flow slew limit and the pulse-0 register,
+``make signoff`` from a clean checkout), run 010 (setup repair by sizing in the
+ECO stage, from run 009's routed database).

@@ -6,62 +6,66 @@ correlates the pulses with chirp-z kernels at up to 24 chirp rates and 16
 zoomed Doppler bins, keeps each cell's rate-Doppler peak, and at window end
 reports the cells that pass an ordered-statistic threshold across range and a
 peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
-two lanes, about 58,000 logic cells and 11 SRAM macros.
+two lanes, about 56,000 logic cells and 11 SRAM macros.
 
-![tdp_top routed, run 008](runs/tdp_top_routed.png)
+![tdp_top routed, run 010](runs/tdp_top_routed.png)
 
-The block is **not signed off**. Run 008, `make signoff` from a clean
-checkout at commit 4ea6e59, gave SIGNOFF FAIL: func setup misses by 2.76 ns
-at the slow corner (754 endpoints; typical and fast pass, hold passes), and
-antenna (5 nets), slew and capacitance on long nets (26 and 83 pins at slow)
-and clock slew at typical (12 pins) are open. Routing and LVS are clean; they
-failed only on their stale pending rows from run 007, now removed. A second
-sign-off run on the same database with `--record` wrote `runs/signoff.csv`;
-it failed only on the record row, which had nothing left to cover and is
-removed, and left the four misses above open. The
-netlist matches the RTL, and DRC, bench, gatesim, coverage, mutants, power
-and IR pass, as do all own checks, the SRAM clock lead included. Run 008
-moved the plane store and the detector RAM into the east column, so that the
-global route after the clock trees ends with 1 gcell over capacity (391 in
-run 007) and the setup miss fell from 13.4 to 2.8 ns. Every known miss is
-listed in `signoff/pending`; the run is in `runs/008-band-floorplan.rst`.
+The block is **not signed off**. Run 010 gave SIGNOFF OPEN: every miss is on
+the pending list in `signoff/pending`. It is commit c431bd2, whose synthesis
+to detailed routing is that of run 009 (`make signoff` from a clean checkout
+at e5ab743, content-identical stages), with a new ECO stage that repairs
+setup by sizing on the extracted wires. Setup misses by 0.095 ns at the slow
+corner on 3 of 13,719 endpoints (run 008: 2.76 ns on 754); typical and fast
+setup and hold at every corner pass. Also open: 14 nets over the antenna
+rule, SRAM pins over their own Liberty limits (17 data inputs over the slew
+limit and 4 data outputs over the capacitance limit at slow, the detector
+RAM's clock pin over the slew limit at typical and fast), and one register
+clock pin over 150 ps of slew at typical. DRC, LVS, routing, the netlist
+against the RTL, bench, gatesim, coverage, mutants, power and IR pass. Of
+the own checks, the clock report fails by 1 ps on the SRAM clock lead (0.299
+ns against 0.30); the floorplan, scan flush, reset and current-density checks
+pass. `runs/signoff.csv` holds run 010's figures (written by `signoff run
+--record` on its database). The runs are in `runs/009-detour-estimates.rst`
+and `runs/010-eco-setup-repair.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, run 003, 6fc0112 |
-| bench runs on RTL and netlists | all pass | 12 of 12 on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 008, 4ea6e59 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 008, 4ea6e59 |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 008, 4ea6e59 |
-| logic cells | about 31,000 (ceiling 62,000) | 60,337 instances after synthesis, scan and ties | run 008, 4ea6e59 |
-| utilization at start of placement | 53% | 53.48% | run 008, 4ea6e59 |
+| bench runs on RTL and netlists | all pass | 12 of 12 on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 010, c431bd2 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 010, c431bd2 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 010, c431bd2 |
+| logic cells | about 31,000 (ceiling 62,000) | 56,051 instances after synthesis, scan and ties | run 009, e5ab743 |
+| utilization at start of placement | 53% | 52.91% | run 009, e5ab743 |
 | outline (frozen) | north-south twice east-west | die 1,479.84 x 3,039.12 um, core 1,459.68 x 2,918.16 um | run 004, e381677 |
-| placed clk_core WNS, slow | no worse than -0.42 ns | +0.003 ns | run 008, 4ea6e59 |
-| SRAM clock lead | 0.3 to 0.6 ns | 0.343 to 0.501 ns at slow, extracted (register skew 0.794 ns), `make clock-report` | run 008, 4ea6e59 |
-| global-route overflow | 0 | missed: 722 on the first global route after the clock trees, 1 on the final one | run 008, 4ea6e59 |
-| routed timing, both modes, slow and fast | not negative | missed: func setup -2.760 ns at slow (754 endpoints); typical +1.721 ns, fast setup, hold at every corner (+0.080 ns) and shift met | sign-off, run 008, 4ea6e59 |
-| netlist against RTL | proved | passed, but not a full proof: 12 of 21,871 compare points rest on 20,000 random cycles | sign-off, run 008, 4ea6e59 |
-| static IR drop at peak power | 1.6% per rail | VDD 1.12%, VSS 0.99% at 121 mW, typical corner (`runs/008-ir-map.txt`) | sign-off, run 008, 4ea6e59 |
-| current density at 1.25 x peak | 70% of the LEF limit | 55.9% worst (a Metal1 rail), `make current-density` | run 008, 4ea6e59 |
-| antennas | none | missed: 5 nets (worst ratio 562 against 200) | sign-off, run 008, 4ea6e59 |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 008, 4ea6e59 |
-| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 008, 4ea6e59 |
-| routing, LVS | clean | clean | sign-off, run 008, 4ea6e59 |
-| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 008, 4ea6e59 |
+| placed clk_core WNS, slow | no worse than -0.42 ns | -0.096 ns, on wire estimates 1.3 times the Steiner length | run 009, e5ab743 |
+| SRAM clock lead | 0.3 to 0.6 ns | missed by 1 ps: 0.299 to 0.581 ns at slow, extracted (register skew 0.552 ns), `make clock-report` | run 010, c431bd2 |
+| global-route overflow | 0 | missed: 318 on the global routes after the clock trees, all single tracks in gcells of no capacity; detailed routing clean | run 009, e5ab743 |
+| routed timing, both modes, slow and fast | not negative | missed: func setup -0.095 ns at slow (3 endpoints); typical +2.023 ns, fast setup, hold at every corner (+0.081 ns) and shift met | sign-off, run 010, c431bd2 |
+| netlist against RTL | proved | passed, but not a full proof: 12 of 21,862 compare points rest on 20,000 random cycles | sign-off, run 010, c431bd2 |
+| static IR drop at peak power | 1.6% per rail | VDD 1.06%, VSS 0.96% at 118.8 mW, typical corner (`runs/010-ir-map.txt`) | sign-off, run 010, c431bd2 |
+| current density at 1.25 x peak | 70% of the LEF limit | 40.0% worst (a Metal1 rail), `make current-density` | run 010, c431bd2 |
+| antennas | none | missed: 14 nets (worst ratio 531 against 200) | sign-off, run 010, c431bd2 |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 010, c431bd2 |
+| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 010, c431bd2 |
+| routing, LVS | clean | clean | sign-off, run 010, c431bd2 |
+| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 010, c431bd2 |
 
 ## State
 
 The RTL is frozen (doc/plan.rst, RTL freeze), with the outline above, and
-the floorplan builds that outline. The testbench passes on the RTL and both
-netlists, with full line and branch coverage and three mutant survivors that
-no bench run at two lanes can tell apart (runs/003 and the notes in
-`tb/tdp_tb.sv`). The flow runs from synthesis to GDS and the hand-off views,
-with antenna repair at global route and in the ECO stage. The open problem is
-setup at the slow corner on the routed design: the ECO stage has no setup
-repair, since both forms tried on the routed database stopped, and the clock
-trees clock gated branches about 0.45 ns ahead of ungated ones
-(runs/008, "What run 008 leaves open"). Design-review findings 12 and 13 are
+the floorplan builds that outline; one change since, in run 009, gives the
+lanes' pulse-0 flag a register of its own, for a reason from run 008's timing
+report. The testbench passes on the RTL and both netlists, with full line and
+branch coverage and three mutant survivors that no bench run at two lanes can
+tell apart (runs/003 and the notes in `tb/tdp_tb.sv`). The flow runs from
+synthesis to GDS and the hand-off views, with antenna repair at global route
+and in the ECO stage. Placement estimates take signal wires 1.3 times as long
+as their Steiner trees, to cover the global router's detours, and the flow
+holds every pin to 1.0 ns of slew (sign-off keeps the Liberty limits). The
+open items are those of run 010 above; its record lists the next steps
+(runs/010, "What run 010 leaves open"). Design-review findings 12 and 13 are
 still open (doc/design_review.rst).
 
 ## Use
