@@ -105,8 +105,14 @@ if {$missed} {
   # detours. On the extracted parasitics alone the resizer found no buffering for those nets
   # (makeBufferedNet failed on the worst driver, a 386 fF decode net of the AXI4-Lite slave, in run 006);
   # on the global routes of run 006's routed database it buffered 156 nets in a minute.
+  # Margins of 25%: on run 010's database, extraction put 17 SRAM data inputs over their slew limit
+  # (0.623 ns against 0.595) and 4 SRAM data outputs over their capacitance limit (71.8 fF against 64)
+  # that these estimates read within 10% of the limits. No sg13g2_buf_1: the fanout trees that this
+  # repair built of them in runs 009 and 010 took 0.6 to 0.85 ns a stage on 40 to 170 fF, and run 010's
+  # worst setup path runs through them.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  set_dont_use sg13g2_buf_1
+  repair_design -slew_margin 25 -cap_margin 25
   # Hold is repaired on the extracted parasitics, read again; the nets that repair has changed keep no wire
   # until they are routed again. Timing repair on the global routes stopped with GRT-0703 on run 006's
   # routed database, as each change asks the router for a new route.
