@@ -105,7 +105,9 @@ clock-report fails by 1 ps: the SRAM clock lead on the register mean is 0.299
 to 0.581 ns at slow, against 0.30 to 0.60 (register skew 0.552 ns).
 
 The layout picture ``runs/tdp_top_routed.png`` and ``runs/010-ir-map.txt``
-come from this run.
+come from this run. ``make views`` wrote the hand-off views from its final
+database afterwards, one corner a session, and their check passed (clock to
+``r_valid`` rising 3.836, 2.433 and 1.651 ns at slow, typical and fast).
 
 What run 010 leaves open
 ------------------------
@@ -120,4 +122,3 @@ What run 010 leaves open
 - The detector RAM's clock pin slew and the SRAM clock lead (1 ps short) come
   from the clock tap that feeds that RAM.
 - Antennas: the flow's checker and the sign-off checker disagree on 14 nets.
-- Hand-off views (``make views``) were not written from this run's database.
