@@ -185,4 +185,6 @@ Project findings
        estimates, a flow slew limit and setup sizing in the ECO stage: 318
        on the first global route after the clock trees, all single tracks in
        gcells of no capacity, detailed route clean, setup -0.095 ns at slow
-       on 3 endpoints (``runs/010-eco-setup-repair.rst``)
+       on 3 endpoints (``runs/010-eco-setup-repair.rst``); run 011, with the
+       ECO's repair at wider margins, meets setup (+0.041 ns at slow,
+       ``runs/011-eco-margins.rst``)

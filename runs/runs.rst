@@ -111,6 +111,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - as run 009
      - 0
      - 4.26
+   * - 011
+     - sign-off, run 009's routed database through the ECO stage at wider margins (SIGNOFF FAIL on the stale slack row; timing met)
+     - 6b3ffeb
+     - +0.041
+     - 0
+     - +0.062
+     - as run 009
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -120,4 +129,5 @@ checkout with the scan fix), run 008 (the middle band moved into the east
 column, floorplan trials, ``make signoff`` from a clean checkout), run 009
 (detour-aware wire estimates, a flow slew limit and the pulse-0 register,
 ``make signoff`` from a clean checkout), run 010 (setup repair by sizing in the
-ECO stage, from run 009's routed database).
+ECO stage, from run 009's routed database), run 011 (ECO repair at 25% margins
+without ``sg13g2_buf_1``, from run 009's routed database; setup met).
