@@ -93,8 +93,9 @@ clock lead on the register mean is 0.289 to 0.583 ns at slow, against 0.30 to
 0.60 (register skew 0.555 ns).
 
 The layout picture ``runs/tdp_top_routed.png`` and ``runs/011-ir-map.txt``
-come from this run. ``make views`` was not run on this database; the last
-views are run 010's.
+come from this run. ``make views`` wrote the hand-off views from its final
+database afterwards, one corner a session, and their check passed (clock to
+``r_valid`` rising 3.826, 2.427 and 1.647 ns at slow, typical and fast).
 
 What run 011 leaves open
 ------------------------

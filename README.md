@@ -68,8 +68,8 @@ and in the ECO stage. Placement estimates take signal wires 1.3 times as long
 as their Steiner trees, to cover the global router's detours, and the flow
 holds every pin to 1.0 ns of slew (sign-off keeps the Liberty limits). The
 open items are those of run 011 above; its record lists the next steps
-(runs/011, "What run 011 leaves open"). The hand-off views were last written
-from run 010's database. Design-review findings 12 and 13 are
+(runs/011, "What run 011 leaves open"). The hand-off views of run 011 were
+written by `make views` and passed their check. Design-review findings 12 and 13 are
 still open (doc/design_review.rst).
 
 ## Use
