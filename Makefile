@@ -23,7 +23,7 @@ endef
 SETUP := flow/setup.tcl flow/checks.tcl
 CONSTRAINTS := flow/scan_free.sdc constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc
 
-.PHONY: all synth scan floorplan pdn global-place place cts route detail eco final gds clock-report clock-report-selftest ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth scan floorplan pdn global-place place cts route detail eco pin-eco final gds clock-report clock-report-selftest ci-flow check-floorplan check-floorplan-selftest clean FORCE
 all: place $(BUILD)/1_synth_units.rpt
 
 synth: $(BUILD)/1_synth.odb $(BUILD)/1_synth_units.rpt
@@ -36,6 +36,7 @@ cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_grt.odb
 detail: $(BUILD)/9_route.odb
 eco: $(BUILD)/10_eco.odb
+pin-eco: $(BUILD)/11_pin_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -105,12 +106,22 @@ $(BUILD)/9_route.spef: $(BUILD)/9_route.odb flow/extract.tcl
 	  || (tail -20 $(BUILD)/9_route.spef.log; exit 1)
 
 $(BUILD)/10_eco.sha: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$@,$< flow/eco.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.sha $(BUILD)/9_route.spef
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/10_eco.log 2>&1 || (tail -20 $(BUILD)/10_eco.log; exit 1)
 
-$(BUILD)/final.sha: $(BUILD)/10_eco.odb FORCE
+$(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb flow/extract.tcl
+	EXTRACT_STAGE=10_eco $(OPENROAD) flow/extract.tcl > $(BUILD)/10_eco.spef.log 2>&1 \
+	  || (tail -20 $(BUILD)/10_eco.spef.log; exit 1)
+
+$(BUILD)/11_pin_eco.sha: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,$@,$< flow/pin_eco.tcl flow/eco_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
+
+$(BUILD)/11_pin_eco.odb: $(BUILD)/11_pin_eco.sha $(BUILD)/10_eco.spef
+	$(OPENROAD) flow/pin_eco.tcl > $(BUILD)/11_pin_eco.log 2>&1 || (tail -20 $(BUILD)/11_pin_eco.log; exit 1)
+
+$(BUILD)/final.sha: $(BUILD)/11_pin_eco.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl $(SETUP) $(CONSTRAINTS))
 
 $(BUILD)/final.odb: $(BUILD)/final.sha

@@ -177,18 +177,82 @@ foreach iterm $sram_pins {
   lappend sram_taps $tap
 }
 
+# A tap's wire is estimated straight, but the router takes it round any macro in its way: in run 011 the
+# detector RAM's tap stood 380 um below the RAM's north-facing clock pin, across another SRAM, and its wire
+# ran 1,500 um round the west end of the column (0.31 pF; 0.511 ns of slew at the typical corner against the
+# pin's limit of 0.476 ns, and 0.21 ns of lead lost). A tree buffer is therefore a candidate for a pin only
+# where one of the two L-shaped paths between them crosses no macro.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Whether the segment from (x1,y1) to (x2,y2), level or upright, enters a box further than 1 um.
+proc segment_crosses {x1 y1 x2 y2 box} {
+  lassign $box bx1 by1 bx2 by2
+  set inset [[ord::get_db_block] getDbUnitsPerMicron]
+  set sx1 [expr {min($x1, $x2)}]
+  set sx2 [expr {max($x1, $x2)}]
+  set sy1 [expr {min($y1, $y2)}]
+  set sy2 [expr {max($y1, $y2)}]
+  expr {$sx2 > $bx1 + $inset && $sx1 < $bx2 - $inset && $sy2 > $by1 + $inset && $sy1 < $by2 - $inset}
+}
+
+proc path_is_clear {x1 y1 x2 y2 boxes} {
+  foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+    lassign $corner cx cy
+    set clear 1
+    foreach box $boxes {
+      if {[segment_crosses $x1 $y1 $cx $cy $box] || [segment_crosses $cx $cy $x2 $y2 $box]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set boxes [macro_boxes]
 set buffers [tree_buffers]
+set reachable {}
+foreach iterm $sram_pins {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set candidates {}
+  foreach buffer $buffers {
+    lassign $buffer inst arrival x y
+    if {[path_is_clear $x $y $pin_x $pin_y $boxes]} {
+      lappend candidates $buffer
+    }
+  }
+  puts "[[$iterm getInst] getName]: [llength $candidates] of [llength $buffers] tree buffers reach the clock pin clear of macros"
+  if {![llength $candidates]} {
+    error "no tree buffer reaches [[$iterm getInst] getName]/A_CLK clear of macros"
+  }
+  lappend reachable $candidates
+}
+
 for {set round 1} {$round <= 6} {incr round} {
   set register_mean [mean [register_arrivals clk_core slow]]
   set missed 0
-  foreach iterm $sram_pins tap $sram_taps {
+  foreach iterm $sram_pins tap $sram_taps candidates $reachable {
     set name [[$iterm getInst] getName]
     set target [expr {$register_mean - $lead_target - [dict get $correction $name]}]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best {}
-    foreach buffer $buffers {
+    foreach buffer $candidates {
       lassign $buffer inst arrival x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
       # About 0.12 ns through the tap buffer and 0.25 ns per mm of wire behind it

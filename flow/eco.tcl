@@ -6,6 +6,7 @@ load_stage 9_route
 set block [ord::get_db_block]
 set_routing_resources
 source [file join $flow_dir checks.tcl]
+source [file join $flow_dir eco_lib.tcl]
 
 # EXTRACTED TIMING
 # The routed database's parasitics come from a session of their own, read at both corners.
@@ -29,60 +30,6 @@ proc violations {} {
   return $count
 }
 
-# ANTENNA PINS
-# The gate pins that break an antenna rule on the routed wires, as {net instance pin} from the checker's report.
-proc antenna_pins {report} {
-  set handle [open $report]
-  set pins {}
-  set net ""
-  set pin ""
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> inst term]} {
-      set pin [list $net $inst $term]
-    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $handle
-  return $pins
-}
-
-# A diode beside each such pin, on the net that the pin is on now (repair may have buffered it since the
-# check). The detailed placer then finds the diode a free site nearby.
-proc insert_antenna_diodes {pins} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set inserted 0
-  set missing 0
-  foreach pin $pins {
-    lassign $pin net_name inst_name term
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
-      puts "antenna pin $inst_name/$term is no longer in the design"
-      incr missing
-      continue
-    }
-    set iterm [$inst findITerm $term]
-    lassign [$iterm getAvgXY] ok x y
-    set diode [odb::dbInst_create $block $master "antenna_diode_$inserted"]
-    [$diode findITerm A] connect [$iterm getNet]
-    [$diode findITerm VDD] connect [$block findNet VDD]
-    [$diode findITerm VSS] connect [$block findNet VSS]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr inserted
-  }
-  if {$missing > [llength $pins] / 10} {
-    error "$missing of [llength $pins] antenna pins were not found in the design"
-  }
-  return $inserted
-}
-
 report_stage 10_eco_before
 set missed [violations]
 puts "timing and electrical misses on the routed database: $missed"
@@ -96,10 +43,7 @@ if {$missed} {
   # Fill comes out so that repair has room. Cells that the repair leaves alone are locked while the new
   # and resized ones are legalized, and every net on a cell that changed or moved is routed again.
   remove_fillers
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
+  set before [cell_snapshot]
   global_route -start_incremental
   # Slew and capacitance are repaired on the routed design's global routes, which hold the router's
   # detours. On the extracted parasitics alone the resizer found no buffering for those nets
@@ -130,47 +74,9 @@ if {$missed} {
   # 0.15 ns short of what the resizer saw, since rerouted nets lose their extracted wires. The margin is
   # 0.2 ns to cover that.
   repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap" -repair_tns 100
-  puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins]"
+  puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins antenna_diode]"
 
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-  global_route -end_incremental -congestion_report_file $build_dir/10_eco.congestion.rpt -allow_congestion
-
-  # Capped like the detailed route stage, so that the ECO always reaches sign-off.
-  set route_options [list -verbose 1 -droute_end_iter 20 \
-    -output_drc $build_dir/10_eco.drc.rpt]
-  detailed_route {*}$route_options
+  reroute_changes $before 10_eco
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   global_connect
@@ -184,12 +90,14 @@ if {![design_is_routed]} {
 check_supply_pins
 
 save_stage 10_eco
+# The report reads an extraction made here after the database is saved, since extraction drops the
+# router's patches. The pin ECO stage reads one made in a session of its own.
 if {$missed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build_dir/10_eco.spef
+  write_spef $build_dir/10_eco.session.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/10_eco.spef
+    read_spef -corner $corner $build_dir/10_eco.session.spef
   }
 }
 report_stage 10_eco

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
-load_stage 10_eco
+load_stage 11_pin_eco
 
 # NAMES
 # A net named like an instance stops Verilog readers (Yosys refuses the cell), so such a net is renamed.

@@ -1,0 +1,117 @@
+# ECO PROCEDURES
+# Shared by the ECO stages: the gate pins that break an antenna rule, diodes beside them, and the reroute of
+# every net on a cell that an ECO added, resized or moved.
+
+set antenna_diodes 0
+
+# ANTENNA PINS
+# The gate pins that break an antenna rule on the routed wires, as {net instance pin} from the checker's report.
+proc antenna_pins {report} {
+  set handle [open $report]
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> inst term]} {
+      set pin [list $net $inst $term]
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+
+# A diode beside each such pin, named from prefix and a count kept through the session, on the net that the pin is on now (repair may have buffered it since the
+# check). The detailed placer then finds the diode a free site nearby.
+proc insert_antenna_diodes {pins prefix} {
+  global antenna_diodes
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inserted 0
+  set missing 0
+  foreach pin $pins {
+    lassign $pin net_name inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+      puts "antenna pin $inst_name/$term is no longer in the design"
+      incr missing
+      continue
+    }
+    set iterm [$inst findITerm $term]
+    lassign [$iterm getAvgXY] ok x y
+    set diode [odb::dbInst_create $block $master ${prefix}_$antenna_diodes]
+    incr antenna_diodes
+    [$diode findITerm A] connect [$iterm getNet]
+    [$diode findITerm VDD] connect [$block findNet VDD]
+    [$diode findITerm VSS] connect [$block findNet VSS]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr inserted
+  }
+  if {$missing > [llength $pins] / 10} {
+    error "$missing of [llength $pins] antenna pins were not found in the design"
+  }
+  return $inserted
+}
+
+# CELLS BEFORE AN ECO
+# Each cell's master and place, so that the cells that an ECO leaves alone can be told apart after it.
+proc cell_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $before
+}
+
+# REROUTE
+# Cells that the ECO left alone are locked while the new and resized ones are legalized, and every net on a
+# cell that changed or moved loses its wires and is routed again. Opened by global_route -start_incremental
+# before the edits. The detailed router is capped like the detailed route stage, so that the ECO always
+# reaches sign-off.
+proc reroute_changes {before name} {
+  set block [ord::get_db_block]
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name]
+        && [dict get $before $inst_name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$name: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $::build_dir/$name.congestion.rpt -allow_congestion
+  detailed_route -verbose 1 -droute_end_iter 20 -output_drc $::build_dir/$name.drc.rpt
+  return [dict size $touched]
+}

@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $::env(FLOW_THREADS)
+set ::clock_tree_built 1
+load_stage 10_eco
+
+# PIN ECO ON EXTRACTED WIRES
+# The ECO stage repairs slew and capacitance on global-route estimates and reroutes what it changed. This
+# stage reads that result's own extraction and mends what the estimates missed: SRAM pins near their
+# Liberty limits, and gate pins that the rerouted wires left over an antenna rule. In run 011 sign-off
+# found 10 SRAM data inputs over their slew limit (worst 0.632 ns against 0.595 at slow), one SRAM data
+# output over its capacitance limit (67.5 fF against 64) and 11 nets over an antenna rule, all after the
+# ECO stage's reroute.
+set block [ord::get_db_block]
+set_routing_resources
+source [file join $flow_dir checks.tcl]
+source [file join $flow_dir eco_lib.tcl]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/10_eco.spef
+}
+
+# MACRO PIN MARGIN
+# On run 011's final database and parasitics the flow read 0.569 ns of slew at
+# u_pulse_buffer.u_bank_a1 A_DIN[35] at slow, where sign-off read 0.632 ns from the same extraction and
+# views. A pin is therefore taken up when it comes within 20% of its limit here. The limits are the SRAM
+# views' own: 0.5952 ns of slew at slow and 0.38 ns at fast, and 64 fF on an output.
+set pin_margin 1.2
+set sram_slew_limits {slow 0.5952 fast 0.38}
+set sram_cap_limit 0.064
+
+# Pins on a macro named in a report_check_types listing, as a list of pin names.
+proc macro_pins_in {report} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name term]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock] && "$inst_name/$term" ni $pins} {
+      lappend pins $inst_name/$term
+    }
+  }
+  return $pins
+}
+
+# Design-wide limits at the macros' limits less the margin, read at each corner on its own; only the macro
+# pins of each listing count. The flow's own limits are set again after.
+proc macro_pin_misses {} {
+  set slew {}
+  foreach {corner limit} $::sram_slew_limits {
+    set_max_transition [expr {$limit / $::pin_margin}] [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -corner $corner
+    foreach pin [macro_pins_in [utl::redirectStringEnd]] {
+      if {$pin ni $slew} {
+        lappend slew $pin
+      }
+    }
+  }
+  set_max_transition $::flow_max_transition [current_design]
+  set_max_capacitance [expr {$::sram_cap_limit / $::pin_margin}] [current_design]
+  set cap {}
+  foreach corner {slow fast} {
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -violators -corner $corner
+    foreach pin [macro_pins_in [utl::redirectStringEnd]] {
+      if {$pin ni $cap} {
+        lappend cap $pin
+      }
+    }
+  }
+  set_max_capacitance 1000 [current_design]
+  return [list $slew $cap]
+}
+
+# The next drive strength of a cell's function (sg13g2_buf_2 to sg13g2_buf_4), or "" where there is none.
+proc next_size {master_name} {
+  if {![regexp {^(.*)_(\d+)$} $master_name -> base size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other]
+          && $other > $size && $name ni $::dont_use_cells && ($best eq "" || $other < $best_size)} {
+        set best $name
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
+lassign [macro_pin_misses] slew_pins cap_pins
+puts "SRAM input pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the slew limit: [llength $slew_pins] $slew_pins"
+puts "SRAM output pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the capacitance limit: [llength $cap_pins] $cap_pins"
+check_antennas -report_file $build_dir/11_pin_eco_before.antenna.rpt
+set antenna_pins [antenna_pins $build_dir/11_pin_eco_before.antenna.rpt]
+puts "gate pins over the antenna rule: [llength $antenna_pins]"
+report_stage 11_pin_eco_before
+
+set unrepaired {}
+if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins]} {
+  remove_fillers
+  set before [cell_snapshot]
+  global_route -start_incremental
+
+  # A slow SRAM input gets a stronger driver. A clock tap already has the largest buffer and is left to
+  # the clock tree stage; it is reported.
+  set resized {}
+  foreach pin $slew_pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      lappend unrepaired "$pin (no single driver)"
+      continue
+    }
+    set inst [[sta::sta_to_db_inst [[lindex $drivers 0] instance]] getName]
+    if {$inst in $resized} {
+      continue
+    }
+    set master [get_property [[lindex $drivers 0] instance] ref_name]
+    set bigger [next_size $master]
+    if {$bigger eq ""} {
+      lappend unrepaired "$pin (driver $inst is $master, the largest)"
+      continue
+    }
+    replace_cell $inst $bigger
+    lappend resized $inst
+    puts "slew: $pin, driver $inst $master to $bigger"
+  }
+
+  # A loaded SRAM output gets a buffer beside the pin, which then drives the wire.
+  set units [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach pin $cap_pins {
+    lassign [split $pin /] inst_name term
+    set iterm [[$block findInst $inst_name] findITerm $term]
+    lassign [$iterm getAvgXY] ok x y
+    set net [$iterm getNet]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name sram_output_buffer_$buffered -net_name sram_output_$buffered
+    incr buffered
+    puts "capacitance: $pin buffered"
+  }
+  puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
+  reroute_changes $before 11_pin_eco
+
+  # Rerouted wires can break an antenna rule again: diodes and a reroute, up to three times.
+  for {set round 1} {$round <= 3} {incr round} {
+    check_antennas -report_file $build_dir/11_pin_eco_round$round.antenna.rpt
+    set antenna_pins [antenna_pins $build_dir/11_pin_eco_round$round.antenna.rpt]
+    puts "antenna round $round: [llength $antenna_pins] gate pins over the rule"
+    if {![llength $antenna_pins]} {
+      break
+    }
+    set before [cell_snapshot]
+    global_route -start_incremental
+    puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
+    reroute_changes $before 11_pin_eco_round$round
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+}
+foreach item $unrepaired {
+  puts "WARNING: SRAM pin left as it was: $item"
+}
+
+# CHECKS
+check_antennas -report_file $build_dir/11_pin_eco.antenna.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+check_supply_pins
+
+save_stage 11_pin_eco
+# The report reads an extraction made here after the database is saved, since extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build_dir/11_pin_eco.session.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/11_pin_eco.session.spef
+}
+report_stage 11_pin_eco
+lassign [macro_pin_misses] slew_pins cap_pins
+puts "after the pin ECO, SRAM pins within the margin: slew [llength $slew_pins] $slew_pins, capacitance [llength $cap_pins] $cap_pins"
