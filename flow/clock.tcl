@@ -321,6 +321,54 @@ puts [format "clk_cfg balance: %d buffers, mean arrival %.3f ns against %.3f ns 
 detailed_placement
 estimate_parasitics -placement
 
+# LONE REGISTERS ON LONG BRANCHES
+# The tree builder sometimes hangs a register straight on a branch net beside the leaf buffers, and
+# legalization can move the branch buffer far from its loads when its place falls on a macro. In run 011,
+# u_pulse_buffer.data_a[28] sat on such a net 950 um from its driver and its clock pin saw 176 ps of slew
+# at typical, over the 150 ps limit. Such a register gets a buffer of its own beside it, as its neighbours
+# get a leaf buffer, once the tree is legalized.
+proc buffer_lone_registers {distance} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set lone {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        incr buffers
+      } elseif {[string match sg13g2_*df* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || !$buffers} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] ok x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units) > $distance} {
+        lappend lone [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+      }
+    }
+  }
+  foreach register $lone {
+    lassign $register pin x y
+    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name clock_lone_buffer_[lsearch $lone $register] -net_name clock_lone_[lsearch $lone $register]
+    puts "lone register on a long clock branch: $pin buffered"
+  }
+  return [llength $lone]
+}
+if {[buffer_lone_registers 300]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Port budgets count from the mean register arrival once the tree exists, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
