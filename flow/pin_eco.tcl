@@ -6,7 +6,7 @@ load_stage 10_eco
 # PIN ECO ON EXTRACTED WIRES
 # The ECO stage repairs slew and capacitance on global-route estimates and reroutes what it changed. This
 # stage reads that result's own extraction and mends what the estimates missed: SRAM pins near their
-# Liberty limits, and gate pins that the rerouted wires left over an antenna rule. In run 011 sign-off
+# Liberty limits, gate pins that the rerouted wires left over an antenna rule, and timing. In run 011 sign-off
 # found 10 SRAM data inputs over their slew limit (worst 0.632 ns against 0.595 at slow), one SRAM data
 # output over its capacitance limit (67.5 fF against 64) and 11 nets over an antenna rule, all after the
 # ECO stage's reroute.
@@ -101,8 +101,33 @@ set antenna_pins [antenna_pins $build_dir/11_pin_eco_before.antenna.rpt]
 puts "gate pins over the antenna rule: [llength $antenna_pins]"
 report_stage 11_pin_eco_before
 
+# TIMING ON EXTRACTED WIRES
+# The ECO stage repairs on the routed database's parasitics, where the nets that its own repairs create
+# have no wire until they are routed. In run 012 its slew repair on the global routes built a fanout tree on
+# the lanes' pulse-0 flag, one sg13g2_buf_2 of which routed to 0.24 pF: setup went from -0.005 ns on the
+# routed database to -0.414 ns after the ECO stage, where its resizer had read -0.048 ns. Here every net
+# has its extracted wire, so hold is repaired and then setup, by sizing up and pin swaps, which move little.
+# The margins cover the nets that these repairs change, which lose their extracted wires until rerouted.
+set setup_margin 0.1
+set hold_margin 0.05
+proc timing_needs_repair {} {
+  foreach clock {clk_core clk_cfg} {
+    if {[lindex [clock_slack $clock slow max] 0] < $::setup_margin} {
+      return 1
+    }
+    foreach corner {slow fast} {
+      if {[lindex [clock_slack $clock $corner min] 0] < $::hold_margin} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set repair_timing [timing_needs_repair]
+puts "timing within the margins of setup $setup_margin ns and hold $hold_margin ns: [expr {$repair_timing ? "no" : "yes"}]"
+
 set unrepaired {}
-if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins]} {
+if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || $repair_timing} {
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
@@ -145,6 +170,11 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins]} {
       -buffer_name sram_output_buffer_$buffered -net_name sram_output_$buffered
     incr buffered
     puts "capacitance: $pin buffered"
+  }
+  if {$repair_timing} {
+    est::set_parasitics_src detailed_routing
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100
   }
   puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
   reroute_changes $before 11_pin_eco
