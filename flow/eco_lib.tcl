@@ -111,7 +111,9 @@ proc reroute_changes {before name} {
     }
   }
   puts "$name: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-  global_route -end_incremental -congestion_report_file $::build_dir/$name.congestion.rpt -allow_congestion
+  # No -congestion_report_file here: with overflow to report, -end_incremental wrote the report under a
+  # garbled name in the working folder.
+  global_route -end_incremental -allow_congestion
   detailed_route -verbose 1 -droute_end_iter 20 -output_drc $::build_dir/$name.drc.rpt
   return [dict size $touched]
 }
