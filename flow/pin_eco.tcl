@@ -6,7 +6,8 @@ load_stage 10_eco
 # PIN ECO ON EXTRACTED WIRES
 # The ECO stage repairs slew and capacitance on global-route estimates and reroutes what it changed. This
 # stage reads that result's own extraction and mends what the estimates missed: SRAM pins near their
-# Liberty limits, gate pins that the rerouted wires left over an antenna rule, and timing. In run 011 sign-off
+# Liberty limits, gate pins that the rerouted wires left over an antenna rule, register clock pins with
+# slow edges, and timing. In run 011 sign-off
 # found 10 SRAM data inputs over their slew limit (worst 0.632 ns against 0.595 at slow), one SRAM data
 # output over its capacitance limit (67.5 fF against 64) and 11 nets over an antenna rule, all after the
 # ECO stage's reroute.
@@ -21,9 +22,11 @@ foreach corner {slow fast} {
 # MACRO PIN MARGIN
 # On run 011's final database and parasitics the flow read 0.569 ns of slew at
 # u_pulse_buffer.u_bank_a1 A_DIN[35] at slow, where sign-off read 0.632 ns from the same extraction and
-# views. A pin is therefore taken up when it comes within 20% of its limit here. The limits are the SRAM
-# views' own: 0.5952 ns of slew at slow and 0.38 ns at fast, and 64 fF on an output.
-set pin_margin 1.2
+# views. In run 012, with pins taken up within 20% of their limit, sign-off still read 0.6035 ns at
+# u_pulse_buffer.u_bank_b2 A_DIN[46], a pin that the flow had read under 0.496 ns. A pin is therefore
+# taken up when it comes within 30% of its limit here. The limits are the SRAM views' own: 0.5952 ns of
+# slew at slow and 0.38 ns at fast, and 64 fF on an output.
+set pin_margin 1.3
 set sram_slew_limits {slow 0.5952 fast 0.38}
 set sram_cap_limit 0.064
 
@@ -93,7 +96,26 @@ proc next_size {master_name} {
   return $best
 }
 
+# REGISTER CLOCK PINS
+# Sign-off holds each register's clock pin to 150 ps of slew at typical. In run 012 it read 178 ps at
+# u_pulse_buffer.data_a[28], a register that the tree builder hung straight on a branch net 950 um from its
+# driver; the flow read 0.204 ns there at slow, and no other register clock pin over 0.121 ns. A register
+# clock pin over 0.14 ns at slow here gets an sg13g2_buf_4 of its own beside it.
+set register_clock_slew 0.14
+proc slow_register_clock_pins {} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match sg13g2_* [get_property [$pin instance] ref_name]]
+        && [get_property $pin slew_max] > $::register_clock_slew} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 lassign [macro_pin_misses] slew_pins cap_pins
+set clock_pins [slow_register_clock_pins]
+puts "register clock pins over $register_clock_slew ns of slew: [llength $clock_pins] [lmap pin $clock_pins {get_full_name $pin}]"
 puts "SRAM input pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the slew limit: [llength $slew_pins] $slew_pins"
 puts "SRAM output pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the capacitance limit: [llength $cap_pins] $cap_pins"
 check_antennas -report_file $build_dir/11_pin_eco_before.antenna.rpt
@@ -107,8 +129,10 @@ report_stage 11_pin_eco_before
 # the lanes' pulse-0 flag, one sg13g2_buf_2 of which routed to 0.24 pF: setup went from -0.005 ns on the
 # routed database to -0.414 ns after the ECO stage, where its resizer had read -0.048 ns. Here every net
 # has its extracted wire, so hold is repaired and then setup, by sizing up and pin swaps, which move little.
-# The margins cover the nets that these repairs change, which lose their extracted wires until rerouted.
-set setup_margin 0.1
+# The margins cover the nets that these repairs change, which lose their extracted wires until rerouted,
+# and the flow's reading against sign-off's: in run 012 this stage read +0.019 ns of setup after its reroute,
+# sign-off -0.038 ns on the same path, and the resizer had stopped at +0.070 ns against a margin of 0.1 ns.
+set setup_margin 0.2
 set hold_margin 0.05
 proc timing_needs_repair {} {
   foreach clock {clk_core clk_cfg} {
@@ -123,11 +147,12 @@ proc timing_needs_repair {} {
   }
   return 0
 }
-set repair_timing [timing_needs_repair]
+set repair_timing [expr {[timing_needs_repair] || [llength $clock_pins]}]
 puts "timing within the margins of setup $setup_margin ns and hold $hold_margin ns: [expr {$repair_timing ? "no" : "yes"}]"
 
 set unrepaired {}
-if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || $repair_timing} {
+if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [llength $clock_pins]
+    || $repair_timing} {
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
@@ -171,6 +196,17 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || $r
     incr buffered
     puts "capacitance: $pin buffered"
   }
+  # A slow register clock pin gets a buffer beside it; timing repair below takes up the shift in its arrival.
+  set count 0
+  foreach pin $clock_pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name register_clock_buffer_$count -net_name register_clock_$count
+    incr count
+    puts "register clock pin [get_full_name $pin] buffered"
+  }
+
   if {$repair_timing} {
     est::set_parasitics_src detailed_routing
     repair_timing -hold -hold_margin $hold_margin
@@ -218,4 +254,6 @@ foreach corner {slow fast} {
 }
 report_stage 11_pin_eco
 lassign [macro_pin_misses] slew_pins cap_pins
+set clock_pins [slow_register_clock_pins]
+puts "after the pin ECO, register clock pins over $register_clock_slew ns of slew: [llength $clock_pins]"
 puts "after the pin ECO, SRAM pins within the margin: slew [llength $slew_pins] $slew_pins, capacitance [llength $cap_pins] $cap_pins"
