@@ -355,11 +355,18 @@ proc buffer_lone_registers {distance} {
       }
     }
   }
+  set count 0
   foreach register $lone {
     lassign $register pin x y
-    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] -buffer_cell sg13g2_buf_4 \
+    # The database's name escapes brackets as the timer's patterns want them.
+    set load [get_pins $pin]
+    if {[llength $load] != 1} {
+      error "lone register clock pin $pin not found by the timer"
+    }
+    insert_buffer -load_pins $load -buffer_cell sg13g2_buf_4 \
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-      -buffer_name clock_lone_buffer_[lsearch $lone $register] -net_name clock_lone_[lsearch $lone $register]
+      -buffer_name clock_lone_buffer_$count -net_name clock_lone_$count
+    incr count
     puts "lone register on a long clock branch: $pin buffered"
   }
   return [llength $lone]
