@@ -120,6 +120,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - as run 009
      - 0
      - 4.26
+   * - 012
+     - sign-off, ``make signoff`` from a clean checkout, continued after two flow fixes (SIGNOFF FAIL: setup -0.038 ns on 2 endpoints; antenna row stale)
+     - e36e554, 747eb33
+     - -0.038
+     - -0.067
+     - +0.066
+     - 318
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -130,4 +139,6 @@ column, floorplan trials, ``make signoff`` from a clean checkout), run 009
 (detour-aware wire estimates, a flow slew limit and the pulse-0 register,
 ``make signoff`` from a clean checkout), run 010 (setup repair by sizing in the
 ECO stage, from run 009's routed database), run 011 (ECO repair at 25% margins
-without ``sg13g2_buf_1``, from run 009's routed database; setup met).
+without ``sg13g2_buf_1``, from run 009's routed database; setup met), run 012
+(SRAM clock taps clear of macros, the pin ECO stage on extracted wires,
+``make signoff`` from a clean checkout).
