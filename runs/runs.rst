@@ -129,6 +129,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 318
      - 0
      - 4.26
+   * - 013
+     - sign-off, the pin ECO stage at wider margins on run 012's ECO database (SIGNOFF FAIL only on three stale pending rows; every item met)
+     - 840f99c
+     - +0.063
+     - 0
+     - +0.069
+     - as run 012
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -141,4 +150,5 @@ column, floorplan trials, ``make signoff`` from a clean checkout), run 009
 ECO stage, from run 009's routed database), run 011 (ECO repair at 25% margins
 without ``sg13g2_buf_1``, from run 009's routed database; setup met), run 012
 (SRAM clock taps clear of macros, the pin ECO stage on extracted wires,
-``make signoff`` from a clean checkout).
+``make signoff`` from a clean checkout), run 013 (the pin ECO stage at wider
+margins, from run 012's ECO database; every sign-off item met).
