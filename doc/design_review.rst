@@ -187,4 +187,9 @@ Project findings
        gcells of no capacity, detailed route clean, setup -0.095 ns at slow
        on 3 endpoints (``runs/010-eco-setup-repair.rst``); run 011, with the
        ECO's repair at wider margins, meets setup (+0.041 ns at slow,
-       ``runs/011-eco-margins.rst``)
+       ``runs/011-eco-margins.rst``). Run 012, ``make signoff`` from a clean
+       checkout: 318 again, detailed route clean; with the pin ECO stage at
+       wider margins, run 013 meets setup (+0.063 ns at slow) with every
+       electrical, antenna and clock item passing
+       (``runs/013-pin-eco-margins.rst``); run 014 ends in SIGNOFF PASS
+       (``runs/014-signoff-pass.rst``)

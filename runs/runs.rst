@@ -138,6 +138,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - as run 012
      - 0
      - 4.26
+   * - 014
+     - sign-off, ``make signoff`` from the clock trees on, with run 012's placement (SIGNOFF PASS)
+     - 00f28f2, ca90f1a
+     - +0.016
+     - 0
+     - +0.067
+     - 318
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -151,4 +160,6 @@ ECO stage, from run 009's routed database), run 011 (ECO repair at 25% margins
 without ``sg13g2_buf_1``, from run 009's routed database; setup met), run 012
 (SRAM clock taps clear of macros, the pin ECO stage on extracted wires,
 ``make signoff`` from a clean checkout), run 013 (the pin ECO stage at wider
-margins, from run 012's ECO database; every sign-off item met).
+margins, from run 012's ECO database; every sign-off item met), run 014
+(``make signoff`` from the clock trees on with the lone-register fix;
+SIGNOFF PASS).

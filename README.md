@@ -8,52 +8,50 @@ reports the cells that pass an ordered-statistic threshold across range and a
 peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 56,000 logic cells and 11 SRAM macros.
 
-![tdp_top routed, run 011](runs/tdp_top_routed.png)
+![tdp_top routed, run 014](runs/tdp_top_routed.png)
 
-The block is **not signed off**. Run 011 (commit 6b3ffeb) meets timing: func
-setup +0.041 ns at the slow corner and hold +0.062 ns at the fast corner, both
-modes, every corner (run 008 missed setup by 2.76 ns on 754 endpoints). Its
-synthesis to detailed routing is that of run 009 (`make signoff` from a clean
-checkout at e5ab743, content-identical stages), followed by the ECO stage of
-6b3ffeb. Its verdict was SIGNOFF FAIL only because the pending row for slack,
-left from run 010, had nothing left to cover; the row is removed, and a
-`signoff run --only antenna,electrical,slack,clocks` on the same database with
-the updated rows gave PARTIAL with slack passing and the three items below
-open. Open: 11 nets over the antenna rule; SRAM pins over their own Liberty
-limits (10 data inputs over the slew limit and 1 data output over the
-capacitance limit at slow, the detector RAM's clock pin over the slew limit at
-typical and fast); one register clock pin over 150 ps of slew at typical.
-DRC, LVS, routing, the netlist against the RTL, bench, gatesim, coverage,
-mutants, power and IR pass. Of the own checks, the clock report fails on the
-SRAM clock lead (0.289 ns against 0.30); the floorplan, scan flush, reset and
-current-density checks pass. `runs/signoff.csv` holds run 011's figures
-(written by `signoff run --record` on its database). The runs are in
-`runs/009-detour-estimates.rst`, `runs/010-eco-setup-repair.rst` and
-`runs/011-eco-margins.rst`.
+The block is **signed off**: run 014 (`make signoff`, flow of commit 8c291da,
+checkout ca90f1a at the sign-off step) ends in `SIGNOFF PASS tdp_top: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, with an empty
+`signoff/pending`, and every own check passes. Func setup is +0.016 ns at
+the slow corner and hold +0.067 ns at the fast corner; no SRAM pin, clock
+pin or net breaks its limit or an antenna rule. Its synthesis to detailed
+placement is that of run 012 (`make signoff` from a clean checkout at
+e36e554, content-identical stages); it ran from the clock trees on. Run 012
+itself ended in SIGNOFF FAIL (setup -0.038 ns at slow on 2 endpoints, 2 SRAM
+data inputs over their slew limit, one register clock pin at 178 ps, and a
+stale antenna row), and run 013, the widened pin ECO stage on run 012's ECO
+database, met every item and failed only on the three pending rows it had
+emptied. The margins left are thin (setup +0.016 ns, the nearest SRAM input
+slew 1.2% under its limit); they are listed in `runs/014-signoff-pass.rst`.
+`runs/signoff.csv` still holds run 011's figures, written by `signoff run
+--record`; run 014's lie within the 2% that the record check allows. The
+runs are in `runs/012-pin-eco.rst`, `runs/013-pin-eco-margins.rst` and
+`runs/014-signoff-pass.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, run 003, 6fc0112 |
-| bench runs on RTL and netlists | all pass | 12 of 12 on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 011, 6b3ffeb |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 011, 6b3ffeb |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 011, 6b3ffeb |
+| bench runs on RTL and netlists | all pass | 12 of 12 on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 014, ca90f1a |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 014, ca90f1a |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 014, ca90f1a |
 | logic cells | about 31,000 (ceiling 62,000) | 56,051 instances after synthesis, scan and ties | run 009, e5ab743 |
 | utilization at start of placement | 53% | 52.91% | run 009, e5ab743 |
 | outline (frozen) | north-south twice east-west | die 1,479.84 x 3,039.12 um, core 1,459.68 x 2,918.16 um | run 004, e381677 |
 | placed clk_core WNS, slow | no worse than -0.42 ns | -0.096 ns, on wire estimates 1.3 times the Steiner length | run 009, e5ab743 |
-| SRAM clock lead | 0.3 to 0.6 ns | missed: 0.289 to 0.583 ns at slow, extracted (register skew 0.555 ns), `make clock-report` | run 011, 6b3ffeb |
-| global-route overflow | 0 | missed: 318 on the global routes after the clock trees, all single tracks in gcells of no capacity; detailed routing clean | run 009, e5ab743 |
-| routed timing, both modes, slow and fast | not negative | met: func setup +0.041 ns at slow, +2.064 ns typical, +2.808 ns fast; hold +0.062 ns at fast; shift met | sign-off, run 011, 6b3ffeb |
-| netlist against RTL | proved | passed, but not a full proof: 12 of 21,862 compare points rest on 20,000 random cycles | sign-off, run 011, 6b3ffeb |
-| static IR drop at peak power | 1.6% per rail | VDD 1.06%, VSS 0.96% at 118.8 mW, typical corner (`runs/011-ir-map.txt`) | sign-off, run 011, 6b3ffeb |
-| current density at 1.25 x peak | 70% of the LEF limit | 41.1% worst (a Metal1 rail), `make current-density` | run 011, 6b3ffeb |
-| antennas | none | missed: 11 nets (worst ratio 746 against 200) | sign-off, run 011, 6b3ffeb |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 011, 6b3ffeb |
-| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 011, 6b3ffeb |
-| routing, LVS | clean | clean | sign-off, run 011, 6b3ffeb |
-| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 011, 6b3ffeb |
+| SRAM clock lead | 0.3 to 0.6 ns | 0.352 to 0.541 ns at slow, extracted (register skew 0.624 ns), `make clock-report` | run 014, ca90f1a |
+| global-route overflow | 0 | missed: 318 on the global routes after the clock trees, all single tracks in gcells of no capacity; detailed routing clean | run 014, 00f28f2 |
+| routed timing, both modes, slow and fast | not negative | met: func setup +0.016 ns at slow, +2.152 ns typical, +2.863 ns fast; hold +0.067 ns at fast; shift met | sign-off, run 014, ca90f1a |
+| netlist against RTL | proved | passed, but not a full proof: 12 of 21,862 compare points rest on 20,000 random cycles | sign-off, run 014, ca90f1a |
+| static IR drop at peak power | 1.6% per rail | VDD 1.06%, VSS 0.96% at 118.6 mW, typical corner (`runs/014-ir-map.txt`) | sign-off, run 014, ca90f1a |
+| current density at 1.25 x peak | 70% of the LEF limit | 42.4% worst (a VDD Metal1 rail), `make current-density` | run 014, ca90f1a |
+| antennas | none | none | sign-off, run 014, ca90f1a |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 014, ca90f1a |
+| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 014, ca90f1a |
+| routing, LVS | clean | clean | sign-off, run 014, ca90f1a |
+| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 014, ca90f1a |
 
 ## State
 
@@ -66,11 +64,12 @@ tell apart (runs/003 and the notes in `tb/tdp_tb.sv`). The flow runs from
 synthesis to GDS and the hand-off views, with antenna repair at global route
 and in the ECO stage. Placement estimates take signal wires 1.3 times as long
 as their Steiner trees, to cover the global router's detours, and the flow
-holds every pin to 1.0 ns of slew (sign-off keeps the Liberty limits). The
-open items are those of run 011 above; its record lists the next steps
-(runs/011, "What run 011 leaves open"). The hand-off views of run 011 were
-written by `make views` and passed their check. Design-review findings 12 and 13 are
-still open (doc/design_review.rst).
+holds every pin to 1.0 ns of slew (sign-off keeps the Liberty limits). After the ECO stage, a pin ECO stage on the ECO
+result's own extraction sizes up drivers of SRAM pins near their limits,
+buffers slow register clock pins, repairs hold and setup, and adds antenna
+diodes until the flow's check reads none. The hand-off views of run 014 were
+written by `make views` (see its record). Design-review findings 12 and 13
+are still open (doc/design_review.rst).
 
 ## Use
 
@@ -83,7 +82,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan and current-density checks and the IR map |
 | `make bench` | every bench run on the RTL, in Verilator |
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
-| `make final gds` | clock trees, global and detailed route, fill, the ECO stage, final database and GDS |
+| `make final gds` | clock trees, global and detailed route, fill, the ECO stage, the pin ECO stage, final database and GDS |
 | `make signoff` | everything above, then `signoff run signoff/tdp_top.toml` and the project's own checks |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC per mode |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, utilization at the start of placement included |
