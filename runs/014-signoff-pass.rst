@@ -82,7 +82,11 @@ fast), scan-flush (8 chains), reset-x, current density (worst 42.4% of the
 LEF limit, a Metal1 rail).
 
 The layout picture ``runs/tdp_top_routed.png`` and ``runs/014-ir-map.txt``
-come from this run.
+come from this run. ``make views`` then wrote the hand-off views from its
+final database, one corner a session, and their check passed: 259 signal
+ports in each Liberty view, the LEF and the netlist alike; VDD and VSS each
+with 6 shapes on TopMetal1; clock to ``r_valid`` rising 3.837, 2.431 and
+1.650 ns at slow, typical and fast.
 
 Margins left
 ------------
