@@ -73,7 +73,10 @@ Verdict::
   lines and branches), mutants (29 of 30, 18 of 20 control), power
   (118.6 mW at typical) and ir (VDD 1.06%, VSS 0.96%, ``runs/014-ir-map.txt``)
   pass. Record passes: every figure lies within 2% of ``runs/signoff.csv``,
-  which still holds run 011's figures.
+  which then held run 011's figures. ``signoff run --only
+  bench,size,placement,slack,exceptions,power,routing --record`` on the same
+  database afterwards (PARTIAL, the seven checks passing) wrote run 014's
+  figures into it.
 
 Own checks, all passing: check-floorplan (52.91% at the start of placement),
 clock-report (SRAM lead 0.352 to 0.541 ns on the register mean at slow,

@@ -24,8 +24,9 @@ stale antenna row), and run 013, the widened pin ECO stage on run 012's ECO
 database, met every item and failed only on the three pending rows it had
 emptied. The margins left are thin (setup +0.016 ns, the nearest SRAM input
 slew 1.2% under its limit); they are listed in `runs/014-signoff-pass.rst`.
-`runs/signoff.csv` still holds run 011's figures, written by `signoff run
---record`; run 014's lie within the 2% that the record check allows. The
+`runs/signoff.csv` holds run 014's figures, written by `signoff run --only
+bench,size,placement,slack,exceptions,power,routing --record` on its database
+after the sign-off run (whose record check passed against run 011's). The
 runs are in `runs/012-pin-eco.rst`, `runs/013-pin-eco-margins.rst` and
 `runs/014-signoff-pass.rst`.
 
