@@ -194,13 +194,14 @@ ci-function:
 ci-early: $(BUILD)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_gpl.odb -j 8 --out build/signoff/ci-early
 
-ci: ci-function ci-flow ci-early check-floorplan-selftest current-density-selftest ir-map-selftest
+ci: ci-function ci-flow ci-early check-floorplan-selftest current-density-selftest ir-map-selftest \
+  antenna-strict-selftest
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks on the same design. Every step runs even when
 # an earlier one fails, and the target fails if any of them did.
 SIGNOFF_OUT := build/signoff/tdp_top
-OWN_CHECKS := check-floorplan clock-report scan-flush reset-x current-density
+OWN_CHECKS := check-floorplan clock-report scan-flush reset-x current-density antenna-strict
 
 .PHONY: signoff power-taps
 signoff: $(BUILD)/final.gds
@@ -214,6 +215,32 @@ signoff: $(BUILD)/final.gds
 # The feed points of signoff/tdp_top.toml, read from the power grid.
 power-taps: $(BUILD)/4_pdn.odb
 	TAPS_DB=$< $(OPENROAD) scripts/power_taps.tcl | grep "^sources\|^die"
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, read so that a diode protects a gate only from the layer that joins it on
+# (scripts/antenna_strict.sh), on the final GDS. Gates over the rule's 200 are listed; over 220 fail.
+ANTENNA_DIR := $(BUILD)/antenna_strict
+ANTENNA_CASES := tests/cases/antenna_strict
+
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(BUILD)/final.gds
+	scripts/antenna_strict.sh $< tdp_top $(ANTENNA_DIR)
+	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna_strict.rpt; \
+	  status=$$?; cat $(ANTENNA_DIR)/antenna_strict.rpt; exit $$status
+
+antenna-strict-selftest:
+	mkdir -p $(BUILD)/selftest
+	python3 scripts/antenna_strict.py $(ANTENNA_CASES)/within.lyrdb > $(BUILD)/selftest/antenna_within.log \
+	  || (cat $(BUILD)/selftest/antenna_within.log; echo "antenna_strict failed a report within its limits"; exit 1)
+	for case in over other_rule unreadable; do \
+	  if python3 scripts/antenna_strict.py $(ANTENNA_CASES)/$$case.lyrdb > $(BUILD)/selftest/antenna_$$case.log; then \
+	    echo "antenna_strict passed the case $$case"; exit 1; \
+	  fi; \
+	done
+	grep -q "over 220" $(BUILD)/selftest/antenna_over.log
+	grep -q "ANTENNA FAIL: Ant.g" $(BUILD)/selftest/antenna_other_rule.log
+	grep -q "ANTENNA ERROR: cannot read" $(BUILD)/selftest/antenna_unreadable.log
+	@echo "antenna_strict self-test: passed"
 
 # HAND-OFF VIEWS
 # Every corner, every mode and the abstract get an openroad session of their own, because with several
