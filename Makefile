@@ -84,13 +84,13 @@ $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.sha
 	$(OPENROAD) flow/place.tcl > $(BUILD)/6_dpl.log 2>&1 || (tail -20 $(BUILD)/6_dpl.log; exit 1)
 
 $(BUILD)/7_cts.sha: $(BUILD)/6_dpl.odb FORCE
-	$(call stamp,$@,$< flow/clock.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/clock.tcl flow/macro_paths.tcl $(SETUP) $(CONSTRAINTS))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha
 	$(OPENROAD) flow/clock.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)
 
 $(BUILD)/8_grt.sha: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/route.tcl flow/macro_paths.tcl $(SETUP) $(CONSTRAINTS))
 
 $(BUILD)/8_grt.odb: $(BUILD)/8_grt.sha
 	$(OPENROAD) flow/route.tcl > $(BUILD)/8_grt.log 2>&1 || (tail -20 $(BUILD)/8_grt.log; exit 1)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir macro_paths.tcl]
 set_thread_count $::env(FLOW_THREADS)
 load_stage 6_dpl
 
@@ -182,45 +183,6 @@ foreach iterm $sram_pins {
 # ran 1,500 um round the west end of the column (0.31 pF; 0.511 ns of slew at the typical corner against the
 # pin's limit of 0.476 ns, and 0.21 ns of lead lost). A tree buffer is therefore a candidate for a pin only
 # where one of the two L-shaped paths between them crosses no macro.
-proc macro_boxes {} {
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $boxes
-}
-
-# Whether the segment from (x1,y1) to (x2,y2), level or upright, enters a box further than 1 um.
-proc segment_crosses {x1 y1 x2 y2 box} {
-  lassign $box bx1 by1 bx2 by2
-  set inset [[ord::get_db_block] getDbUnitsPerMicron]
-  set sx1 [expr {min($x1, $x2)}]
-  set sx2 [expr {max($x1, $x2)}]
-  set sy1 [expr {min($y1, $y2)}]
-  set sy2 [expr {max($y1, $y2)}]
-  expr {$sx2 > $bx1 + $inset && $sx1 < $bx2 - $inset && $sy2 > $by1 + $inset && $sy1 < $by2 - $inset}
-}
-
-proc path_is_clear {x1 y1 x2 y2 boxes} {
-  foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
-    lassign $corner cx cy
-    set clear 1
-    foreach box $boxes {
-      if {[segment_crosses $x1 $y1 $cx $cy $box] || [segment_crosses $cx $cy $x2 $y2 $box]} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set boxes [macro_boxes]
 set buffers [tree_buffers]
 set reachable {}

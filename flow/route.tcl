@@ -1,10 +1,17 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir macro_paths.tcl]
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
 load_stage 7_cts
 
 set block [ord::get_db_block]
 set_routing_resources
+
+# MACRO CROSSINGS
+# Loads that their driver reaches only across an SRAM get a buffer beside the macro column (macro_paths.tcl).
+if {[buffer_macro_crossings macro_crossing]} {
+  detailed_placement
+}
 
 # GLOBAL ROUTE
 # The repairs start from a first global route with ten congestion iterations. With 100, each change that
@@ -25,6 +32,11 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 detailed_placement
 
+# The repairs buffer along Steiner trees again, so their nets are tested for macro crossings once more.
+if {[buffer_macro_crossings macro_crossing_repair]} {
+  detailed_placement
+}
+
 # The final global route gets 30 congestion iterations. After run 006's clock trees ten left 584 gcells
 # over capacity, nearly all of them one net crossing an SRAM upright, where Metal2 and Metal4 have no
 # track. On one placement 100 iterations cleared them in 67 s; on the frozen outline 100 took 22 minutes
@@ -40,6 +52,7 @@ estimate_parasitics -global_routing
 # global routes made no pass in 6 minutes there, since each move asks the router for new routes.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+buffer_macro_crossings macro_crossing_final
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_grt.incremental.congestion.rpt \
   -allow_congestion
