@@ -24,6 +24,52 @@ proc antenna_pins {report} {
   return $pins
 }
 
+# ANTENNA PINS NEAR THE RULE
+# The checker passed a gate at a cumulative Metal2 ratio of 199.05 against 200 in run 014, where the kit's
+# deck, read so that a diode counts only from the layer that joins it on, measured 202.9 from the drawn
+# gate (make antenna-strict). Here the checker's full report (check_antennas -verbose) is read, and every
+# gate pin whose partial or cumulative ratio on some layer reaches the given fraction of its limit is
+# returned as {net instance pin}, those over the limit included. The full report takes about 200 MB, so
+# only the pins found are kept, in NAME.antenna_margin.txt.
+proc antenna_margin_pins {fraction name} {
+  set report $::build_dir/$name.antenna_full.rpt
+  check_antennas -verbose -report_file $report
+  set handle [open $report]
+  set pins {}
+  set net ""
+  set pin ""
+  set ratio ""
+  set lines 0
+  while {[gets $handle line] >= 0} {
+    incr lines
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> inst term]} {
+      set pin [list $net $inst $term]
+    } elseif {[regexp {^\s+(?:Partial|Cumulative) area ratio:\s+(\S+)} $line -> ratio]} {
+      continue
+    } elseif {[regexp {^\s+Required ratio:\s+(\S+) \(} $line -> required]} {
+      if {$ratio ne "" && $required > 0 && $ratio >= $fraction * $required && $pin ne "" && $pin ni $pins} {
+        lappend pins $pin
+      }
+      set ratio ""
+      continue
+    }
+    set ratio ""
+  }
+  close $handle
+  if {$lines == 0} {
+    error "the antenna checker wrote an empty full report"
+  }
+  file delete $report
+  set list_file [open $::build_dir/$name.antenna_margin.txt w]
+  foreach pin $pins {
+    puts $list_file $pin
+  }
+  close $list_file
+  return $pins
+}
+
 # A diode beside each such pin, named from prefix and a count kept through the session, on the net that the pin is on now (repair may have buffered it since the
 # check). The detailed placer then finds the diode a free site nearby.
 proc insert_antenna_diodes {pins prefix} {

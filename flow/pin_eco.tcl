@@ -119,8 +119,11 @@ puts "register clock pins over $register_clock_slew ns of slew: [llength $clock_
 puts "SRAM input pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the slew limit: [llength $slew_pins] $slew_pins"
 puts "SRAM output pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the capacitance limit: [llength $cap_pins] $cap_pins"
 check_antennas -report_file $build_dir/11_pin_eco_before.antenna.rpt
-set antenna_pins [antenna_pins $build_dir/11_pin_eco_before.antenna.rpt]
-puts "gate pins over the antenna rule: [llength $antenna_pins]"
+puts "gate pins over the antenna rule: [llength [antenna_pins $build_dir/11_pin_eco_before.antenna.rpt]]"
+# A gate pin within 10% of an antenna limit gets a diode too (antenna_margin_pins in eco_lib.tcl).
+set antenna_fraction 0.9
+set antenna_pins [antenna_margin_pins $antenna_fraction 11_pin_eco_before]
+puts "gate pins within 10% of an antenna limit or over it: [llength $antenna_pins]"
 report_stage 11_pin_eco_before
 
 # TIMING ON EXTRACTED WIRES
@@ -215,11 +218,13 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [l
   puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
   reroute_changes $before 11_pin_eco
 
-  # Rerouted wires can break an antenna rule again: diodes and a reroute, up to three times.
+  # Rerouted wires can bring gate pins near or over an antenna rule again: diodes and a reroute, up to three
+  # times.
   for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $build_dir/11_pin_eco_round$round.antenna.rpt
-    set antenna_pins [antenna_pins $build_dir/11_pin_eco_round$round.antenna.rpt]
-    puts "antenna round $round: [llength $antenna_pins] gate pins over the rule"
+    puts "antenna round $round: [llength [antenna_pins $build_dir/11_pin_eco_round$round.antenna.rpt]] gate pins over the rule"
+    set antenna_pins [antenna_margin_pins $antenna_fraction 11_pin_eco_round$round]
+    puts "antenna round $round: [llength $antenna_pins] gate pins within 10% of a limit or over it"
     if {![llength $antenna_pins]} {
       break
     }
