@@ -232,7 +232,7 @@ antenna-strict-selftest:
 	mkdir -p $(BUILD)/selftest
 	python3 scripts/antenna_strict.py $(ANTENNA_CASES)/within.lyrdb > $(BUILD)/selftest/antenna_within.log \
 	  || (cat $(BUILD)/selftest/antenna_within.log; echo "antenna_strict failed a report within its limits"; exit 1)
-	for case in over other_rule unreadable; do \
+	for case in over other_rule missing_rule unreadable; do \
 	  if python3 scripts/antenna_strict.py $(ANTENNA_CASES)/$$case.lyrdb > $(BUILD)/selftest/antenna_$$case.log; then \
 	    echo "antenna_strict passed the case $$case"; exit 1; \
 	  fi; \
@@ -240,6 +240,7 @@ antenna-strict-selftest:
 	grep -q "over 220" $(BUILD)/selftest/antenna_over.log
 	grep -q "ANTENNA FAIL: Ant.g" $(BUILD)/selftest/antenna_other_rule.log
 	grep -q "ANTENNA ERROR: cannot read" $(BUILD)/selftest/antenna_unreadable.log
+	grep -q "lacks the rules Ant.f_TopVia2" $(BUILD)/selftest/antenna_missing_rule.log
 	@echo "antenna_strict self-test: passed"
 
 # HAND-OFF VIEWS

@@ -4,7 +4,8 @@
 The kit's rule limits a gate's cumulative metal area ratio to 200 (Ant.b). The notes of the sign-off
 command (signoff help closing, ihp-sg13g2) let a ratio up to 220 stand under this stricter reading of the
 deck. Every gate over 200 is listed. The check fails on any item that is not an Ant.b metal ratio, on any
-ratio over 220, on an item whose ratio cannot be read, and on a report that cannot be parsed.
+ratio over 220, on an item whose ratio cannot be read, on a report that cannot be parsed, and on a report
+that lacks one of the deck's 31 rules.
 
 Usage: antenna_strict.py REPORT.lyrdb
 """
@@ -14,6 +15,14 @@ import xml.etree.ElementTree as ElementTree
 
 RULE_LIMIT = 200.0
 STANDING_LIMIT = 220.0
+
+# Every rule of the kit's antenna deck declares a category in the report, whether or not it found
+# anything; a missing one means that the deck did not run to its end.
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+RULES = (["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
+         + [f"Ant.{rule}_{metal}" for rule in "be" for metal in METALS]
+         + [f"Ant.{rule}_{via}" for rule in "df" for via in VIAS])
 
 
 def main(path):
@@ -26,6 +35,11 @@ def main(path):
     categories = root.find("categories")
     if items is None or categories is None:
         print(f"ANTENNA ERROR: {path} has no items or categories section")
+        return 1
+    declared = {category.findtext("name") for category in categories}
+    missing = [rule for rule in RULES if rule not in declared]
+    if missing:
+        print(f"ANTENNA ERROR: {path} lacks the rules {', '.join(missing)}; the deck did not run to its end")
         return 1
     failures = 0
     over_rule = 0
