@@ -147,6 +147,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 318
      - 0
      - 4.26
+   * - 015
+     - sign-off, ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - 1e4056c
+     - +0.016
+     - 0
+     - +0.067
+     - 318
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -162,4 +171,5 @@ without ``sg13g2_buf_1``, from run 009's routed database; setup met), run 012
 ``make signoff`` from a clean checkout), run 013 (the pin ECO stage at wider
 margins, from run 012's ECO database; every sign-off item met), run 014
 (``make signoff`` from the clock trees on with the lone-register fix;
-SIGNOFF PASS).
+SIGNOFF PASS), run 015 (``make signoff`` from a clean checkout; SIGNOFF PASS,
+the same databases as run 014).

@@ -63,7 +63,10 @@ report. The testbench passes on the RTL and both netlists, with full line and
 branch coverage and three mutant survivors that no bench run at two lanes can
 tell apart (runs/003 and the notes in `tb/tdp_tb.sv`). The flow runs from
 synthesis to GDS and the hand-off views, with antenna repair at global route
-and in the ECO stage. Placement estimates take signal wires 1.3 times as long
+and in the ECO stage. The route stage gives each group of loads that a net
+reaches only across an SRAM a buffer beside the SRAM column
+(`flow/macro_paths.tcl`), since the resizer's Steiner trees run straight across
+the macros. Placement estimates take signal wires 1.3 times as long
 as their Steiner trees, to cover the global router's detours, and the flow
 holds every pin to 1.0 ns of slew (sign-off keeps the Liberty limits). After the ECO stage, a pin ECO stage on the ECO
 result's own extraction sizes up drivers of SRAM pins near their limits,
@@ -80,7 +83,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan and current-density checks and the IR map |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan, current-density and strict antenna checks and the IR map |
 | `make bench` | every bench run on the RTL, in Verilator |
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
 | `make final gds` | clock trees, global and detailed route, fill, the ECO stage, the pin ECO stage, final database and GDS |
@@ -90,6 +93,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make clock-report` | skew and insertion delay of each clock at registers and SRAM pins, slow and fast |
 | `make scan-flush`, `make reset-x` | shift patterns through every scan chain, and a four-state reset simulation, on the final netlist (Icarus) |
 | `make current-density` | holds every rail, strap and via to 70% of the LEF limit at 1.25 times the sign-off currents |
+| `make antenna-strict` | the kit's antenna deck on the final GDS, with a diode counted only from the layer that joins it on (KLayout); lists gates over the rule's 200 and fails over 220 |
 | `make ir-map` | the worst static drop per tile of each supply net, from the sign-off node voltages |
 
 Each own check has a `-selftest` target that must see it fail on a broken
