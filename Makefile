@@ -118,8 +118,12 @@ $(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb flow/extract.tcl
 $(BUILD)/11_pin_eco.sha: $(BUILD)/10_eco.odb FORCE
 	$(call stamp,$@,$< flow/pin_eco.tcl flow/eco_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
 
+# Two passes (flow/pin_eco.tcl): the second starts from the first one's database and in-session extraction.
 $(BUILD)/11_pin_eco.odb: $(BUILD)/11_pin_eco.sha $(BUILD)/10_eco.spef
-	$(OPENROAD) flow/pin_eco.tcl > $(BUILD)/11_pin_eco.log 2>&1 || (tail -20 $(BUILD)/11_pin_eco.log; exit 1)
+	PIN_ECO_FROM=10_eco PIN_ECO_SPEF=$(BUILD)/10_eco.spef PIN_ECO_TO=11_pin_eco_1 \
+	  $(OPENROAD) flow/pin_eco.tcl > $(BUILD)/11_pin_eco_1.log 2>&1 || (tail -20 $(BUILD)/11_pin_eco_1.log; exit 1)
+	PIN_ECO_FROM=11_pin_eco_1 PIN_ECO_SPEF=$(BUILD)/11_pin_eco_1.session.spef PIN_ECO_TO=11_pin_eco \
+	  $(OPENROAD) flow/pin_eco.tcl > $(BUILD)/11_pin_eco.log 2>&1 || (tail -20 $(BUILD)/11_pin_eco.log; exit 1)
 
 $(BUILD)/final.sha: $(BUILD)/11_pin_eco.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl $(SETUP) $(CONSTRAINTS))

@@ -1,7 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
-load_stage 10_eco
+# The stage runs twice (Makefile): from the ECO stage's database and its extraction, then again from its own
+# first result and that result's extraction. In run 016 the first pass's reroute lengthened a net into two
+# SRAM data inputs of bank a1 from 95.5 to 120.4 fF, and sign-off read 0.614 ns of slew at slow against
+# 0.5952; the pass's own check after its reroute had listed both pins.
+foreach name {PIN_ECO_FROM PIN_ECO_SPEF PIN_ECO_TO} {
+  if {![info exists ::env($name)]} {
+    error "pin_eco.tcl needs $name"
+  }
+}
+set from $::env(PIN_ECO_FROM)
+set to $::env(PIN_ECO_TO)
+load_stage $from
 
 # PIN ECO ON EXTRACTED WIRES
 # The ECO stage repairs slew and capacitance on global-route estimates and reroutes what it changed. This
@@ -16,7 +27,7 @@ set_routing_resources
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir eco_lib.tcl]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/10_eco.spef
+  read_spef -corner $corner $::env(PIN_ECO_SPEF)
 }
 
 # MACRO PIN MARGIN
@@ -118,13 +129,13 @@ set clock_pins [slow_register_clock_pins]
 puts "register clock pins over $register_clock_slew ns of slew: [llength $clock_pins] [lmap pin $clock_pins {get_full_name $pin}]"
 puts "SRAM input pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the slew limit: [llength $slew_pins] $slew_pins"
 puts "SRAM output pins within [format %.0f [expr {($pin_margin - 1) * 100}]]% of the capacitance limit: [llength $cap_pins] $cap_pins"
-check_antennas -report_file $build_dir/11_pin_eco_before.antenna.rpt
-puts "gate pins over the antenna rule: [llength [antenna_pins $build_dir/11_pin_eco_before.antenna.rpt]]"
+check_antennas -report_file $build_dir/${to}_before.antenna.rpt
+puts "gate pins over the antenna rule: [llength [antenna_pins $build_dir/${to}_before.antenna.rpt]]"
 # A gate pin within 10% of an antenna limit gets a diode too (antenna_margin_pins in eco_lib.tcl).
 set antenna_fraction 0.9
-set antenna_pins [antenna_margin_pins $antenna_fraction 11_pin_eco_before]
+set antenna_pins [antenna_margin_pins $antenna_fraction ${to}_before]
 puts "gate pins within 10% of an antenna limit or over it: [llength $antenna_pins]"
-report_stage 11_pin_eco_before
+report_stage ${to}_before
 
 # TIMING ON EXTRACTED WIRES
 # The ECO stage repairs on the routed database's parasitics, where the nets that its own repairs create
@@ -216,14 +227,14 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [l
     repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100
   }
   puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
-  reroute_changes $before 11_pin_eco
+  reroute_changes $before $to
 
   # Rerouted wires can bring gate pins near or over an antenna rule again: diodes and a reroute, up to three
   # times.
   for {set round 1} {$round <= 3} {incr round} {
-    check_antennas -report_file $build_dir/11_pin_eco_round$round.antenna.rpt
-    puts "antenna round $round: [llength [antenna_pins $build_dir/11_pin_eco_round$round.antenna.rpt]] gate pins over the rule"
-    set antenna_pins [antenna_margin_pins $antenna_fraction 11_pin_eco_round$round]
+    check_antennas -report_file $build_dir/${to}_round$round.antenna.rpt
+    puts "antenna round $round: [llength [antenna_pins $build_dir/${to}_round$round.antenna.rpt]] gate pins over the rule"
+    set antenna_pins [antenna_margin_pins $antenna_fraction ${to}_round$round]
     puts "antenna round $round: [llength $antenna_pins] gate pins within 10% of a limit or over it"
     if {![llength $antenna_pins]} {
       break
@@ -231,7 +242,7 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [l
     set before [cell_snapshot]
     global_route -start_incremental
     puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
-    reroute_changes $before 11_pin_eco_round$round
+    reroute_changes $before ${to}_round$round
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
@@ -242,22 +253,22 @@ foreach item $unrepaired {
 }
 
 # CHECKS
-check_antennas -report_file $build_dir/11_pin_eco.antenna.rpt
+check_antennas -report_file $build_dir/$to.antenna.rpt
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 check_supply_pins
 
-save_stage 11_pin_eco
+save_stage $to
 # The report reads an extraction made here after the database is saved, since extraction drops the
 # router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build_dir/11_pin_eco.session.spef
+write_spef $build_dir/$to.session.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/11_pin_eco.session.spef
+  read_spef -corner $corner $build_dir/$to.session.spef
 }
-report_stage 11_pin_eco
+report_stage $to
 lassign [macro_pin_misses] slew_pins cap_pins
 set clock_pins [slow_register_clock_pins]
 puts "after the pin ECO, register clock pins over $register_clock_slew ns of slew: [llength $clock_pins]"
