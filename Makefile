@@ -101,7 +101,10 @@ $(BUILD)/9_route.sha: $(BUILD)/8_grt.odb FORCE
 $(BUILD)/9_route.odb: $(BUILD)/9_route.sha
 	$(OPENROAD) flow/detail.tcl > $(BUILD)/9_route.log 2>&1 || (tail -20 $(BUILD)/9_route.log; exit 1)
 
-$(BUILD)/9_route.spef: $(BUILD)/9_route.odb flow/extract.tcl
+$(BUILD)/9_route.spef.sha: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$@,$< flow/extract.tcl $(SETUP))
+
+$(BUILD)/9_route.spef: $(BUILD)/9_route.spef.sha
 	EXTRACT_STAGE=9_route $(OPENROAD) flow/extract.tcl > $(BUILD)/9_route.spef.log 2>&1 \
 	  || (tail -20 $(BUILD)/9_route.spef.log; exit 1)
 
@@ -111,7 +114,10 @@ $(BUILD)/10_eco.sha: $(BUILD)/9_route.odb FORCE
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.sha $(BUILD)/9_route.spef
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/10_eco.log 2>&1 || (tail -20 $(BUILD)/10_eco.log; exit 1)
 
-$(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb flow/extract.tcl
+$(BUILD)/10_eco.spef.sha: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,$@,$< flow/extract.tcl $(SETUP))
+
+$(BUILD)/10_eco.spef: $(BUILD)/10_eco.spef.sha
 	EXTRACT_STAGE=10_eco $(OPENROAD) flow/extract.tcl > $(BUILD)/10_eco.spef.log 2>&1 \
 	  || (tail -20 $(BUILD)/10_eco.spef.log; exit 1)
 
@@ -131,7 +137,10 @@ $(BUILD)/final.sha: $(BUILD)/11_pin_eco.odb FORCE
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+$(BUILD)/final.gds.sha: $(BUILD)/final.odb FORCE
+	$(call stamp,$@,$< scripts/stream_gds.py)
+
+$(BUILD)/final.gds: $(BUILD)/final.gds.sha
 	klayout -b -r scripts/stream_gds.py -rd build_dir=$(BUILD) > $(BUILD)/final.gds.log 2>&1 \
 	  || (tail -20 $(BUILD)/final.gds.log; exit 1)
 
