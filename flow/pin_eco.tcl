@@ -226,7 +226,7 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [l
     repair_timing -hold -hold_margin $hold_margin
     repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100
   }
-  puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
+  puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins ${to}_antenna_diode]"
   reroute_changes $before $to
 
   # Rerouted wires can bring gate pins near or over an antenna rule again: diodes and a reroute, up to three
@@ -241,7 +241,7 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [l
     }
     set before [cell_snapshot]
     global_route -start_incremental
-    puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins pin_eco_antenna_diode]"
+    puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins ${to}_antenna_diode]"
     reroute_changes $before ${to}_round$round
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
