@@ -192,4 +192,8 @@ Project findings
        wider margins, run 013 meets setup (+0.063 ns at slow) with every
        electrical, antenna and clock item passing
        (``runs/013-pin-eco-margins.rst``); run 014 ends in SIGNOFF PASS
-       (``runs/014-signoff-pass.rst``)
+       (``runs/014-signoff-pass.rst``) and run 015 repeats it from a clean
+       checkout. Run 016, from a clean checkout with a buffer beside the
+       SRAM column for each group of loads that a net reaches only across a
+       macro: no overflow on any global route of the route stage, detailed
+       route clean (``runs/016-macro-crossings.rst``).

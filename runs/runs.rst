@@ -156,6 +156,33 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 318
      - 0
      - 4.26
+   * - 016
+     - sign-off, ``make signoff`` from a clean checkout, macro-crossing buffers (SIGNOFF FAIL: 2 SRAM inputs' slew)
+     - 3305a45
+     - +0.012
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 4.26
+   * - 017
+     - pin ECO with antenna margin, from run 016's routed database; stopped in sign-off
+     - 905ef90
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 4.26
+   * - 018
+     - two-pass pin ECO, from run 016's routed database; stopped in the second pass
+     - 64889e3
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -172,4 +199,6 @@ without ``sg13g2_buf_1``, from run 009's routed database; setup met), run 012
 margins, from run 012's ECO database; every sign-off item met), run 014
 (``make signoff`` from the clock trees on with the lone-register fix;
 SIGNOFF PASS), run 015 (``make signoff`` from a clean checkout; SIGNOFF PASS,
-the same databases as run 014).
+the same databases as run 014), run 016 (buffers round the SRAM column, no
+global-route overflow, ``make signoff`` from a clean checkout; SIGNOFF FAIL on
+two SRAM inputs' slew), runs 017 and 018 (stopped; one record).
