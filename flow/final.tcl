@@ -14,6 +14,20 @@ foreach net [$block getNets] {
   }
 }
 
+# A name that begins with a digit is no Verilog identifier, and write_verilog leaves it unescaped: in run 019
+# the pin ECO's diodes 11_pin_eco_1_antenna_diode_* stopped every netlist reader of sign-off. Such an
+# instance or net gets the prefix eco_.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match {[0-9]*} $name]} {
+    if {[$block findInst eco_$name] ne "NULL" || [$block findNet eco_$name] ne "NULL"} {
+      error "cannot rename $name: eco_$name exists"
+    }
+    $object rename eco_$name
+    puts "$name renamed eco_$name"
+  }
+}
+
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage final
