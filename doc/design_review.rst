@@ -196,4 +196,5 @@ Project findings
        checkout. Run 016, from a clean checkout with a buffer beside the
        SRAM column for each group of loads that a net reaches only across a
        macro: no overflow on any global route of the route stage, detailed
-       route clean (``runs/016-macro-crossings.rst``).
+       route clean (``runs/016-macro-crossings.rst``); run 019 ends in
+       SIGNOFF PASS with them (``runs/019-two-pass-pin-eco.rst``).

@@ -183,6 +183,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 0
      - not run
      - 4.26
+   * - 019
+     - sign-off, ``make signoff`` from the pin ECO stage on, with run 016's stages (SIGNOFF PASS)
+     - 41b17d9, 753d92b
+     - +0.046
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -201,4 +210,5 @@ margins, from run 012's ECO database; every sign-off item met), run 014
 SIGNOFF PASS), run 015 (``make signoff`` from a clean checkout; SIGNOFF PASS,
 the same databases as run 014), run 016 (buffers round the SRAM column, no
 global-route overflow, ``make signoff`` from a clean checkout; SIGNOFF FAIL on
-two SRAM inputs' slew), runs 017 and 018 (stopped; one record).
+two SRAM inputs' slew), runs 017 and 018 (stopped; one record), run 019 (the two-pass pin ECO stage
+with an antenna margin, from run 016's stages; SIGNOFF PASS).

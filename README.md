@@ -8,51 +8,52 @@ reports the cells that pass an ordered-statistic threshold across range and a
 peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 56,000 logic cells and 11 SRAM macros.
 
-![tdp_top routed, run 014](runs/tdp_top_routed.png)
+![tdp_top routed, run 019](runs/tdp_top_routed.png)
 
-The block is **signed off**: run 014 (`make signoff`, flow of commit 8c291da,
-checkout ca90f1a at the sign-off step) ends in `SIGNOFF PASS tdp_top: 30
-passed; not applicable: frozen, rebuilt, levels, faults`, with an empty
-`signoff/pending`, and every own check passes. Func setup is +0.016 ns at
-the slow corner and hold +0.067 ns at the fast corner; no SRAM pin, clock
-pin or net breaks its limit or an antenna rule. Its synthesis to detailed
-placement is that of run 012 (`make signoff` from a clean checkout at
-e36e554, content-identical stages); it ran from the clock trees on. Run 012
-itself ended in SIGNOFF FAIL (setup -0.038 ns at slow on 2 endpoints, 2 SRAM
-data inputs over their slew limit, one register clock pin at 178 ps, and a
-stale antenna row), and run 013, the widened pin ECO stage on run 012's ECO
-database, met every item and failed only on the three pending rows it had
-emptied. The margins left are thin (setup +0.016 ns, the nearest SRAM input
-slew 1.2% under its limit); they are listed in `runs/014-signoff-pass.rst`.
+The block is **signed off**: run 019 (`make signoff`, flow of commit 753d92b)
+ends in `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with an empty `signoff/pending`, and every own check passes,
+the strict antenna check included. Func setup is +0.046 ns at the slow corner
+and hold +0.085 ns at the fast corner; no SRAM pin, clock pin or net breaks
+its limit or an antenna rule, and the nearest SRAM input slew is 16% under
+its limit. Global routing now ends without overflow: the route stage buffers
+every group of loads that a net reaches only across an SRAM (run 016). Run
+019 began at the pin ECO stage from stage files whose content stamps
+matched: those of run 016, `make signoff` from a clean checkout at 3305a45,
+which failed sign-off only on two SRAM inputs' slew after the pin ECO
+stage's own reroute, and run 017's ECO stage, byte for byte run 016's. The
+pin ECO stage now runs in two passes and gives a diode to every gate pin
+within 10% of an antenna limit. The flow before these changes was signed off
+from a clean checkout in run 015 (1e4056c, the same databases as run 014).
 `runs/signoff.csv` holds run 014's figures, written by `signoff run --only
-bench,size,placement,slack,exceptions,power,routing --record` on its database
-after the sign-off run (whose record check passed against run 011's). The
-runs are in `runs/012-pin-eco.rst`, `runs/013-pin-eco-margins.rst` and
-`runs/014-signoff-pass.rst`.
+bench,size,placement,slack,exceptions,power,routing --record`; run 019's
+record check passed against them. The runs are in `runs/015-clean-signoff.rst`,
+`runs/016-macro-crossings.rst`, `runs/017-018-stopped.rst` and
+`runs/019-two-pass-pin-eco.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, run 003, 6fc0112 |
-| bench runs on RTL and netlists | all pass | 12 of 12 on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 014, ca90f1a |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 014, ca90f1a |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 014, ca90f1a |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 019, 753d92b |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 019, 753d92b |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 019, 753d92b |
 | logic cells | about 31,000 (ceiling 62,000) | 56,051 instances after synthesis, scan and ties | run 009, e5ab743 |
 | utilization at start of placement | 53% | 52.91% | run 009, e5ab743 |
 | outline (frozen) | north-south twice east-west | die 1,479.84 x 3,039.12 um, core 1,459.68 x 2,918.16 um | run 004, e381677 |
 | placed clk_core WNS, slow | no worse than -0.42 ns | -0.096 ns, on wire estimates 1.3 times the Steiner length | run 009, e5ab743 |
-| SRAM clock lead | 0.3 to 0.6 ns | 0.352 to 0.541 ns at slow, extracted (register skew 0.624 ns), `make clock-report` | run 014, ca90f1a |
-| global-route overflow | 0 | missed: 318 on the global routes after the clock trees, all single tracks in gcells of no capacity; detailed routing clean | run 014, 00f28f2 |
-| routed timing, both modes, slow and fast | not negative | met: func setup +0.016 ns at slow, +2.152 ns typical, +2.863 ns fast; hold +0.067 ns at fast; shift met | sign-off, run 014, ca90f1a |
-| netlist against RTL | proved | passed, but not a full proof: 12 of 21,862 compare points rest on 20,000 random cycles | sign-off, run 014, ca90f1a |
-| static IR drop at peak power | 1.6% per rail | VDD 1.06%, VSS 0.96% at 118.6 mW, typical corner (`runs/014-ir-map.txt`) | sign-off, run 014, ca90f1a |
-| current density at 1.25 x peak | 70% of the LEF limit | 42.4% worst (a VDD Metal1 rail), `make current-density` | run 014, ca90f1a |
-| antennas | none | none | sign-off, run 014, ca90f1a |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 014, ca90f1a |
-| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 014, ca90f1a |
-| routing, LVS | clean | clean | sign-off, run 014, ca90f1a |
-| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 014, ca90f1a |
+| SRAM clock lead | 0.3 to 0.6 ns | 0.391 to 0.552 ns at slow, extracted (register skew 0.569 ns), `make clock-report` | run 019, 753d92b |
+| global-route overflow | 0 | 0 on every global route of the route stage (318 before the macro-crossing buffers, runs 009 to 015); detailed routing clean | runs 016 (clean checkout, 3305a45) and 019 |
+| routed timing, both modes, slow and fast | not negative | met: func setup +0.046 ns at slow, +2.142 ns typical, +2.862 ns fast; hold +0.085 ns at fast; shift met | sign-off, run 019, 753d92b |
+| netlist against RTL | proved | passed, but not a full proof: 12 of 21,862 compare points rest on 20,000 random cycles | sign-off, run 019, 753d92b |
+| static IR drop at peak power | 1.6% per rail | VDD 1.06%, VSS 0.97% at 118.9 mW, typical corner (`runs/019-ir-map.txt`) | sign-off, run 019, 753d92b |
+| current density at 1.25 x peak | 70% of the LEF limit | 40.5% worst (a VDD Metal1 rail), `make current-density` | run 019, 753d92b |
+| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 019, 753d92b |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 019, 753d92b |
+| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 019, 753d92b |
+| routing, LVS | clean | clean | sign-off, run 019, 753d92b |
+| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 019, 753d92b |
 
 ## State
 
@@ -70,8 +71,10 @@ the macros. Placement estimates take signal wires 1.3 times as long
 as their Steiner trees, to cover the global router's detours, and the flow
 holds every pin to 1.0 ns of slew (sign-off keeps the Liberty limits). After the ECO stage, a pin ECO stage on the ECO
 result's own extraction sizes up drivers of SRAM pins near their limits,
-buffers slow register clock pins, repairs hold and setup, and adds antenna
-diodes until the flow's check reads none. The hand-off views of run 014 were
+buffers slow register clock pins, repairs hold and setup, and gives a diode
+to every gate pin within 10% of an antenna limit; it runs twice, the second
+pass on the first one's result and extraction, since its own reroute can
+slow an SRAM input again (run 016). The hand-off views of run 019 were
 written by `make views` (see its record). Design-review findings 12 and 13
 are still open (doc/design_review.rst).
 
