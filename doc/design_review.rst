@@ -146,16 +146,29 @@ Project findings
        through four gates into ``cfg_awready``. This breaks the plan's rule of
        no logic between a pin and its flop.
      - low
-     - none yet: the reset behaviour must then come from the registered reset
-       alone, with the interface note's first-edge wording revisited
+     - Kept, and written into the interface note (Ports) as an exception.
+       Cleared from the pin register alone, the ready flops would fall one
+       edge after the reset was sampled. The slave would then take an
+       address at the edge at which its own logic enters reset, and needs a
+       second reset stage to keep the rule that no port accepts a transfer
+       while the logic behind it is in reset. The paths sit inside the
+       resets' input budgets with room to spare.
      - placed timing report of run 002 (``rst_cfg_n`` to ``cfg_awready``,
-       +3.05 ns); open
+       +3.05 ns); routed sign-off timing of run 019 at slow: ``rst_cfg_n``
+       to ``cfg_awready`` +2.31 ns, ``rst_core_n`` to ``s_ready`` +0.81 ns.
+       ``test=reset_core`` and ``test=reset_cfg`` fail on any ready or valid
+       output that is high while its reset was sampled low
    * - 13
      - The bin-seed generator uses a full pipelined complex multiplier (about
        4,500 cells) for 15 products a rate pass.
      - low
-     - none yet: a sequential multiplier would save most of it
-     - run 001 cell counts; open
+     - None. A sequential multiplier would save most of those cells, but
+       the outline was fixed at RTL freeze with them included, and the cell
+       count stays under the ceiling of 62,000. The change would lower the
+       utilization without shrinking the die, and would repeat the timing
+       closure.
+     - run 001 cell counts; run 009, 56,051 instances after synthesis, scan
+       and ties
    * - 14
      - From a random start state an assertion in ``tdp_plane_store`` fires
        during the first reset.

@@ -14,8 +14,11 @@ Ports
 Every input and output is registered inside the block with no logic between
 pin and flop other than buffers. The exception is the ready input of a channel
 on which the block sends (``r_ready``, ``cfg_bready``, ``cfg_rready``), which
-drives the load enable of that channel's output register directly. There is no
-combinational path from an input port to an output port.
+drives the load enable of that channel's output register directly. The reset
+pins also clear the ready and valid flops of their own interfaces directly, as
+well as feeding their pin registers, so that these outputs are low from the
+first edge that samples the reset (Resets). There is no combinational path
+from an input port to an output port.
 
 .. list-table::
    :header-rows: 1
