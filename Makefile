@@ -265,8 +265,10 @@ VIEW_FILES := $(VIEWS)/tdp_top.gds $(VIEWS)/tdp_top.lef $(VIEWS)/tdp_top.v $(VIE
   $(foreach corner,slow typ fast,$(VIEWS)/tdp_top_$(corner).lib $(VIEWS)/tdp_top_$(corner).spef) \
   $(VIEWS)/tdp_top_func.sdc $(VIEWS)/tdp_top_shift.sdc
 
+VIEW_REPORTS := $(VIEWS)/tdp_top.odb $(VIEWS)/ir_drop.VDD.txt $(VIEWS)/ir_drop.VSS.txt $(VIEWS)/current_density.rpt
+
 .PHONY: views views-selftest
-views: $(VIEWS)/check.log
+views: $(VIEWS)/check.log $(VIEW_REPORTS)
 
 $(BUILD)/views.sha: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
 	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc)
@@ -282,6 +284,28 @@ $(VIEWS)/tdp_top.lef $(VIEWS)/tdp_top.v $(VIEWS)/tdp_top_pg.v &: $(BUILD)/views.
 $(VIEWS)/tdp_top_%.lib $(VIEWS)/tdp_top_%.spef: $(BUILD)/views.sha
 	mkdir -p $(VIEWS)
 	VIEW=$* $(VIEWS_SESSION) > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+
+# ROUTED DATABASE AND POWER REPORTS
+# Drop and current density at 1.25 times the peak load, from the files of the sign-off IR check on this
+# database, which must be newer than it.
+$(VIEWS)/tdp_top.odb: $(BUILD)/views.sha
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.odb $@
+
+$(VIEWS)/ir_drop.%.txt: $(BUILD)/views.sha
+	mkdir -p $(VIEWS)
+	test $(SIGNOFF_DIR)/ir/$*.voltage.csv -nt $(BUILD)/final.odb \
+	  || (echo "views: no sign-off IR result newer than final.odb; run make signoff"; exit 1)
+	python3 scripts/ir_map.py $(SIGNOFF_DIR)/ir/$*.voltage.csv --net $* --supply 1.2 --die $(DIE_SIZE) \
+	  --scale 1.25 > $@.new
+	mv $@.new $@
+
+$(VIEWS)/current_density.rpt: $(BUILD)/views.sha
+	mkdir -p $(VIEWS)
+	test $(SIGNOFF_DIR)/ir/VDD.current.csv -nt $(BUILD)/final.odb \
+	  || (echo "views: no sign-off IR result newer than final.odb; run make signoff"; exit 1)
+	$(MAKE) --no-print-directory current-density DENSITY_DB=$(BUILD)/final.odb > /dev/null
+	grep -v "^\[INFO" $(BUILD)/current_density.rpt > $@
 
 # The port budgets name a register near the mean clock arrival, which the parasitics of both corners set.
 $(VIEWS)/tdp_top_%.sdc: $(VIEWS)/tdp_top_slow.spef $(VIEWS)/tdp_top_fast.spef

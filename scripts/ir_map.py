@@ -5,9 +5,10 @@ Reads the node voltages that the sign-off IR check writes (ir/NET.voltage.csv:
 instance, terminal, layer, x and y in um, voltage in V) and prints, for each
 tile of the die, the largest drop in mV from the net's ideal voltage: VDD
 against the supply voltage, VSS against 0 V. North is at the top. The worst
-node is named below the grid.
+node is named below the grid. With --scale the drops are multiplied by that
+load factor, since a static drop is linear in the load current.
 
-Usage: ir_map.py NET.voltage.csv --net VDD --supply 1.2 --die 1479.84 3039.12
+Usage: ir_map.py NET.voltage.csv --net VDD --supply 1.2 --die 1479.84 3039.12 [--scale 1.25]
 """
 
 import argparse
@@ -24,6 +25,7 @@ def main():
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--columns", type=int, default=12)
     parser.add_argument("--rows", type=int, default=24)
+    parser.add_argument("--scale", type=float, default=1.0, help="load factor applied to every drop")
     args = parser.parse_args()
 
     width, height = args.die
@@ -42,7 +44,7 @@ def main():
                 sys.exit(f"IR MAP ERROR: {args.csv_file}:{line}: unread line")
             if not (0.0 <= x <= width and 0.0 <= y <= height) or math.isnan(volts):
                 sys.exit(f"IR MAP ERROR: {args.csv_file}:{line}: node outside the die or without a voltage")
-            drop = (args.supply - volts if args.net == "VDD" else volts) * 1000.0
+            drop = (args.supply - volts if args.net == "VDD" else volts) * 1000.0 * args.scale
             column = min(int(x / width * args.columns), args.columns - 1)
             row_index = min(int(y / height * args.rows), args.rows - 1)
             cell = grid[row_index][column]
@@ -55,7 +57,8 @@ def main():
 
     tile_x = width / args.columns
     tile_y = height / args.rows
-    print(f"{args.net} static drop, worst per tile in mV ({args.columns} x {args.rows} tiles of "
+    load = "" if args.scale == 1.0 else f" at {args.scale:g} times the IR check's load"
+    print(f"{args.net} static drop{load}, worst per tile in mV ({args.columns} x {args.rows} tiles of "
           f"{tile_x:.0f} x {tile_y:.0f} um, north at the top, '.' for a tile without nodes)")
     for row_index in reversed(range(args.rows)):
         cells = ["    ." if value is None else f"{value:5.1f}" for value in grid[row_index]]

@@ -1,0 +1,146 @@
+Polperro-TDP integration notes
+==============================
+
+``tdp_top`` is delivered as a flat hard block with all its signal pins on
+Metal3 and Metal4, its supply pins on TopMetal1, and TopMetal2 left to the
+chip. These notes give what the chip needs to place, feed, clock and time
+it. Port functions and budgets are in the interface note (Ports), and the
+clock and floorplan plan is in the plan.
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/tdp_top/views/`` from
+the final database, after ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``tdp_top.gds``
+     - final layout, SRAM and standard-cell masters included
+   * - ``tdp_top.odb``
+     - routed OpenROAD database
+   * - ``tdp_top.lef``
+     - abstract, every used layer blocked over the block
+   * - ``tdp_top.v``, ``tdp_top_pg.v``
+     - netlist without physical-only cells, and with supplies and all cells
+   * - ``tdp_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, each
+       written in an OpenROAD session of its own with one corner loaded
+   * - ``tdp_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics, capacitance 12% high at slow and 12% low at
+       fast
+   * - ``tdp_top_func.sdc``, ``tdp_top_shift.sdc``
+     - block constraints of each mode
+   * - ``ir_drop.VDD.txt``, ``ir_drop.VSS.txt``
+     - static drop map at 1.25 times the peak load
+   * - ``current_density.rpt``
+     - worst current density of each grid layer and via at 1.25 times the
+       peak load
+
+The timing models are written without input drivers and with zero source
+latency, so the chip applies its own drivers and clock arrival. They
+contain the block's clock insertion delay.
+
+Placement and pins
+------------------
+
+The block is 1,479.84 um by 3,039.12 um and is placed unrotated (R0), so
+that its wide interfaces face west. Every wide interface is on the west
+edge on Metal3, in the hub's order from north to south: AXI4-Lite, report
+stream, ``clk_cfg``, ``clk_core``, sample stream. Resets and scan are on the
+south edge on Metal4. Metal1 to TopMetal1 are blocked over the whole block,
+so chip routing crosses it on TopMetal2 only.
+
+Power
+-----
+
+Each rail has six tap squares of 10 um on TopMetal1, at x = W/6, W/2 and
+5W/6 on the north and south edge buses. The chip's TopMetal2 straps must
+land on every one of them with a TopVia2 array. The block was judged with
+current entering at exactly these twelve points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - rail
+     - south taps, centre (um)
+     - north taps, centre (um)
+   * - VDD
+     - (246.64, 14.00), (739.92, 14.00), (1233.20, 14.00)
+     - (246.64, 3025.12), (739.92, 3025.12), (1233.20, 3025.12)
+   * - VSS
+     - (246.64, 40.00), (739.92, 40.00), (1233.20, 40.00)
+     - (246.64, 2999.12), (739.92, 2999.12), (1233.20, 2999.12)
+
+Run 019 measured 118.9 mW at the typical corner in the peak window of the
+sustained run. The block's own static drop at that load was 1.06% on VDD
+and 0.97% on VSS, and 1.32% and 1.21% at 1.25 times the load, against the
+specification's 2% per rail at 1.25 times. The chip's drop in its
+TopMetal2 straps and bumps adds to these, so the chip has 0.68% of VDD
+left for them at 1.25 times the peak. The worst current density at 1.25
+times the load was 40.5% of the LEF limit, on a VDD Metal1 rail.
+
+Clocks
+------
+
+``clk_core`` (120 MHz) and ``clk_cfg`` (60 MHz) must come from one source,
+with the divider outside the block and the ``clk_cfg`` edge 0 to 0.5 ns
+after the coincident ``clk_core`` edge at the pins. The block's two trees
+are balanced against each other for that relation. The chip balances its
+clock tree to the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - sinks
+     - slow, mean (min to max), ns
+     - fast, mean (min to max), ns
+     - count
+   * - ``clk_core`` registers
+     - 2.937 (2.710 to 3.278)
+     - 1.345 (1.246 to 1.550)
+     - 6,024
+   * - ``clk_core`` SRAM clock pins
+     - 2.479 (2.385 to 2.546)
+     - 1.157 (1.099 to 1.216)
+     - 11
+   * - ``clk_cfg`` registers
+     - 3.007 (2.990 to 3.020)
+     - 1.424 (1.408 to 1.435)
+     - 156
+
+The figures are from ``make clock-report`` on run 019's extracted
+parasitics.
+
+Resets and test
+---------------
+
+Both resets are synchronous and active low, with minimum lengths of 8
+``clk_core`` cycles (``rst_core_n``) and 4 ``clk_cfg`` cycles
+(``rst_cfg_n``). They may come in any order. The reset pins also clear the
+stream and AXI4-Lite ready and valid flops directly (interface note,
+Ports).
+
+Scan shifts at 25 MHz with ``scan_en`` high, which opens every clock gate
+and disables every SRAM. Chains 0 to 6 hold 860 or 861 ``clk_core``
+flops each, and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
+must pulse both clocks during shift. In functional mode ``scan_en`` must be
+held at 0. The SRAMs' BIST ports are tied off inside the block.
+
+Limits of the hand-off
+----------------------
+
+- Sign-off's DRC runs the kit's deck without the density rules. Metal and
+  Activ fill for density is left to the chip's fill step.
+- The block meets timing with little margin at slow: setup +0.046 ns and
+  hold +0.085 ns at fast (run 019). Chip-level derates or clock arrival
+  beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
+- The timing models are abstracts of the routed block. Flat timing of the
+  block is its sign-off timing, and the chip's flat or hierarchical timing
+  with these models has not been compared against it.

@@ -91,7 +91,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
 | `make final gds` | clock trees, global and detailed route, fill, the ECO stage, the pin ECO stage, final database and GDS |
 | `make signoff` | everything above, then `signoff run signoff/tdp_top.toml` and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC per mode |
+| `make views` | hand-off views after `make signoff`: GDS, routed database, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC per mode, and the IR drop map and current density at 1.25 times the peak load |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, utilization at the start of placement included |
 | `make clock-report` | skew and insertion delay of each clock at registers and SRAM pins, slow and fast |
 | `make scan-flush`, `make reset-x` | shift patterns through every scan chain, and a four-state reset simulation, on the final netlist (Icarus) |
@@ -109,5 +109,7 @@ input. `.ci/run` runs the CI steps on a clean checkout. Stage databases go to
   freeze and the derived budgets.
 - `doc/interface.rst`: ports, registers, arithmetic and the outcome where
   requests meet.
+- `doc/integration.rst`: the hand-off views, pins, power taps, clock
+  insertion delays, test and the limits of the hand-off.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
