@@ -77,7 +77,7 @@ current entering at exactly these twelve points.
      - (246.64, 40.00), (739.92, 40.00), (1233.20, 40.00)
      - (246.64, 2999.12), (739.92, 2999.12), (1233.20, 2999.12)
 
-Run 019 measured 118.9 mW at the typical corner in the peak window of the
+Run 020 measured 118.9 mW at the typical corner in the peak window of the
 sustained run. The block's own static drop at that load was 1.06% on VDD
 and 0.97% on VSS, and 1.32% and 1.21% at 1.25 times the load, against the
 specification's 2% per rail at 1.25 times. The chip's drop in its
@@ -115,7 +115,7 @@ clock tree to the block's insertion delay.
      - 1.424 (1.408 to 1.435)
      - 156
 
-The figures are from ``make clock-report`` on run 019's extracted
+The figures are from ``make clock-report`` on run 020's extracted
 parasitics.
 
 Resets and test
@@ -139,7 +139,7 @@ Limits of the hand-off
 - Sign-off's DRC runs the kit's deck without the density rules. Metal and
   Activ fill for density is left to the chip's fill step.
 - The block meets timing with little margin at slow: setup +0.046 ns and
-  hold +0.085 ns at fast (run 019). Chip-level derates or clock arrival
+  hold +0.085 ns at fast (run 020). Chip-level derates or clock arrival
   beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
 - The timing models are abstracts of the routed block. Flat timing of the
   block is its sign-off timing, and the chip's flat or hierarchical timing

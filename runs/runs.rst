@@ -192,6 +192,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 0
      - 0
      - 4.26
+   * - 020
+     - sign-off, ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - bfd3820
+     - +0.046
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -211,4 +220,5 @@ SIGNOFF PASS), run 015 (``make signoff`` from a clean checkout; SIGNOFF PASS,
 the same databases as run 014), run 016 (buffers round the SRAM column, no
 global-route overflow, ``make signoff`` from a clean checkout; SIGNOFF FAIL on
 two SRAM inputs' slew), runs 017 and 018 (stopped; one record), run 019 (the two-pass pin ECO stage
-with an antenna margin, from run 016's stages; SIGNOFF PASS).
+with an antenna margin, from run 016's stages; SIGNOFF PASS), run 020 (``make signoff``
+from a clean checkout; SIGNOFF PASS, the same databases as run 019).
