@@ -26,9 +26,21 @@ set block [ord::get_db_block]
 set_routing_resources
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir eco_lib.tcl]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(PIN_ECO_SPEF)
+# Sign-off scales every capacitance of its extraction by 1.12 at slow and 0.88 at fast, through the SPEF's
+# C_UNIT. In run 020 its worst setup path (u_axil_slave.write_req to read_data[22]) read +0.046 ns there
+# and +0.432 ns on this stage's nominal extraction, and this stage left it alone. Each corner here reads a
+# copy of the extraction with sign-off's C_UNIT.
+proc read_corner_spefs {spef name} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set scaled $::build_dir/$name.$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $spef > $scaled
+    if {[catch {exec grep -c -m1 "^\\*C_UNIT $factor PF\$" $scaled}]} {
+      error "$spef has no C_UNIT of 1 PF to scale"
+    }
+    read_spef -corner $corner $scaled
+  }
 }
+read_corner_spefs $::env(PIN_ECO_SPEF) ${to}_start
 
 # MACRO PIN MARGIN
 # On run 011's final database and parasitics the flow read 0.569 ns of slew at
@@ -162,6 +174,86 @@ proc timing_needs_repair {} {
   return 0
 }
 set repair_timing [expr {[timing_needs_repair] || [llength $clock_pins]}]
+
+# HOLD DELAYS ON SETUP PATHS
+# Hold repair puts a delay cell ahead of the loads that missed hold when it ran, and loads of one net share
+# it. In run 020 the worst setup path at slow ran from u_axil_slave.write_req through two
+# sg13g2_dlygate4sd3_1 (1.49 ns at slow) into the register read multiplexer at _169746_/B, which kept
+# 0.70 ns of hold slack at fast with them, of which they gave 0.60 ns. A load under the setup margin moves
+# ahead of its delay cell when its hold slack, less the cell's delay at fast, keeps 0.1 ns over the hold
+# margin. A delay cell left without a load is removed. The pass repeats for chains of delay cells.
+set bypass_guard 0.1
+proc cell_delay_min {inst_name} {
+  set input [get_pins $inst_name/A]
+  set output [get_pins $inst_name/X]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set edge_delay [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+    set delay [expr {max($delay, $edge_delay)}]
+  }
+  return $delay
+}
+
+proc bypass_hold_delays {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set removed 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set round_moves 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set inst_name [$inst getName]
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      if {$input_net eq "NULL" || $output_net eq "NULL"} {
+        continue
+      }
+      set delay [cell_delay_min $inst_name]
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $inst_name/X]] -filter "direction==input"] {
+        set setup_slack [get_property $pin slack_max]
+        set hold_slack [get_property $pin slack_min]
+        if {![string is double -strict $setup_slack] || ![string is double -strict $hold_slack]} {
+          continue
+        }
+        if {$setup_slack >= $::setup_margin || $hold_slack - $delay < $::hold_margin + $::bypass_guard} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        foreach net [list $input_net $output_net] {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        $iterm disconnect
+        $iterm connect $input_net
+        puts [format "hold delay bypass: %s ahead of %s, setup %.3f ns, hold %.3f ns less %.3f ns" \
+          [get_full_name $pin] $inst_name $setup_slack $hold_slack $delay]
+        incr moved
+        incr round_moves
+      }
+      set loads 0
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {!$loads && ![llength [$output_net getBTerms]]} {
+        if {[$input_net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$input_net getWire]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+      }
+    }
+    if {!$round_moves} {
+      break
+    }
+  }
+  puts "hold delay bypass: $moved loads moved, $removed delay cells removed"
+}
 puts "timing within the margins of setup $setup_margin ns and hold $hold_margin ns: [expr {$repair_timing ? "no" : "yes"}]"
 
 set unrepaired {}
@@ -223,6 +315,7 @@ if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [l
 
   if {$repair_timing} {
     est::set_parasitics_src detailed_routing
+    bypass_hold_delays
     repair_timing -hold -hold_margin $hold_margin
     repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100
   }
@@ -265,9 +358,7 @@ save_stage $to
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build_dir/$to.session.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$to.session.spef
-}
+read_corner_spefs $build_dir/$to.session.spef ${to}_session
 report_stage $to
 lassign [macro_pin_misses] slew_pins cap_pins
 set clock_pins [slow_register_clock_pins]
