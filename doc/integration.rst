@@ -77,7 +77,7 @@ current entering at exactly these twelve points.
      - (246.64, 40.00), (739.92, 40.00), (1233.20, 40.00)
      - (246.64, 2999.12), (739.92, 2999.12), (1233.20, 2999.12)
 
-Run 020 measured 118.9 mW at the typical corner in the peak window of the
+Run 021 measured 119.0 mW at the typical corner in the peak window of the
 sustained run. The block's own static drop at that load was 1.06% on VDD
 and 0.97% on VSS, and 1.32% and 1.21% at 1.25 times the load, against the
 specification's 2% per rail at 1.25 times. The chip's drop in its
@@ -103,19 +103,19 @@ clock tree to the block's insertion delay.
      - fast, mean (min to max), ns
      - count
    * - ``clk_core`` registers
-     - 2.937 (2.710 to 3.278)
-     - 1.345 (1.246 to 1.550)
+     - 2.937 (2.711 to 3.270)
+     - 1.345 (1.247 to 1.549)
      - 6,024
    * - ``clk_core`` SRAM clock pins
-     - 2.479 (2.385 to 2.546)
-     - 1.157 (1.099 to 1.216)
+     - 2.474 (2.383 to 2.536)
+     - 1.155 (1.099 to 1.210)
      - 11
    * - ``clk_cfg`` registers
      - 3.007 (2.990 to 3.020)
      - 1.424 (1.408 to 1.435)
      - 156
 
-The figures are from ``make clock-report`` on run 020's extracted
+The figures are from ``make clock-report`` on run 021's extracted
 parasitics.
 
 Resets and test
@@ -138,8 +138,8 @@ Limits of the hand-off
 
 - Sign-off's DRC runs the kit's deck without the density rules. Metal and
   Activ fill for density is left to the chip's fill step.
-- The block meets timing with little margin at slow: setup +0.046 ns and
-  hold +0.085 ns at fast (run 020). Chip-level derates or clock arrival
+- The block meets timing with small margins: setup +0.150 ns at slow and
+  hold +0.083 ns at fast (run 021). Chip-level derates or clock arrival
   beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
 - The timing models are abstracts of the routed block. Flat timing of the
   block is its sign-off timing, and the chip's flat or hierarchical timing

@@ -201,6 +201,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 0
      - 0
      - 4.26
+   * - 021
+     - sign-off, ``make signoff`` from the pin ECO stage on, with run 020's stages (SIGNOFF PASS)
+     - 6c28277
+     - +0.150
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -221,4 +230,5 @@ the same databases as run 014), run 016 (buffers round the SRAM column, no
 global-route overflow, ``make signoff`` from a clean checkout; SIGNOFF FAIL on
 two SRAM inputs' slew), runs 017 and 018 (stopped; one record), run 019 (the two-pass pin ECO stage
 with an antenna margin, from run 016's stages; SIGNOFF PASS), run 020 (``make signoff``
-from a clean checkout; SIGNOFF PASS, the same databases as run 019).
+from a clean checkout; SIGNOFF PASS, the same databases as run 019), run 021 (the pin ECO
+stage on sign-off's corner parasitics, with hold delay cells bypassed on setup paths; SIGNOFF PASS).

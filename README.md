@@ -8,46 +8,47 @@ reports the cells that pass an ordered-statistic threshold across range and a
 peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 56,000 logic cells and 11 SRAM macros.
 
-![tdp_top routed, runs 019 and 020 (the same layout)](runs/tdp_top_routed.png)
+![tdp_top routed, run 021](runs/tdp_top_routed.png)
 
-The block is **signed off**: run 020, `make signoff` from a clean checkout
-at commit bfd3820, ends in `SIGNOFF PASS tdp_top: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with an empty `signoff/pending`, and every
-own check passes, the strict antenna check included. Func setup is
-+0.046 ns at the slow corner and hold +0.085 ns at the fast corner; no SRAM
-pin, clock pin or net breaks its limit or an antenna rule, and the nearest
-SRAM input slew is 16% under its limit. Global routing ends without
-overflow, since the route stage buffers every group of loads that a net
-reaches only across an SRAM (run 016). Every stage database of run 020 is
-byte for byte that of run 019, which first passed with the two-pass pin ECO
-stage. `runs/signoff.csv` holds run 020's figures, written by `signoff run
---only bench,size,placement,slack,exceptions,power,routing --record`. The
-runs are in `runs/016-macro-crossings.rst`, `runs/019-two-pass-pin-eco.rst`
-and `runs/020-clean-signoff.rst`.
+The block is **signed off**: run 021 ends in `SIGNOFF PASS tdp_top: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, with an empty
+`signoff/pending`, and every own check passes, the strict antenna check
+included. Func setup is +0.150 ns at the slow corner and hold +0.083 ns at
+the fast corner; no SRAM pin, clock pin or net breaks its limit or an
+antenna rule, and the nearest SRAM input slew is 8% under its limit. Run 021
+began at the pin ECO stage from run 020's stage files, whose content stamps
+matched. Run 020, `make signoff` from a clean checkout at bfd3820, had
+passed with setup +0.046 ns; the pin ECO stage now reads each corner's
+parasitics on sign-off's capacitance scale and moves setup-critical loads
+ahead of hold delay cells that they do not need (`runs/021-corner-parasitics.rst`).
+Global routing ends without overflow, since the route stage buffers every
+group of loads that a net reaches only across an SRAM (run 016).
+`runs/signoff.csv` holds run 021's figures, written by `signoff run --only
+bench,size,placement,slack,exceptions,power,routing --record`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, run 003, 6fc0112 |
-| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 020, bfd3820 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 020, bfd3820 |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 020, bfd3820 |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 021, 6c28277 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 021, 6c28277 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 021, 6c28277 |
 | logic cells | about 31,000 (ceiling 62,000) | 56,051 instances after synthesis, scan and ties | run 009, e5ab743 |
 | utilization at start of placement | 53% | 52.91% | run 009, e5ab743 |
 | outline (frozen) | north-south twice east-west | die 1,479.84 x 3,039.12 um, core 1,459.68 x 2,918.16 um | run 004, e381677 |
 | placed clk_core WNS, slow | no worse than -0.42 ns | -0.096 ns, on wire estimates 1.3 times the Steiner length | run 009, e5ab743 |
-| SRAM clock lead | 0.3 to 0.6 ns | 0.391 to 0.552 ns at slow, extracted (register skew 0.569 ns), `make clock-report` | run 020, bfd3820 |
+| SRAM clock lead | 0.3 to 0.6 ns | 0.401 to 0.554 ns at slow, extracted (register skew 0.558 ns), `make clock-report` | run 021, 6c28277 |
 | global-route overflow | 0 | 0 on every global route of the route stage (318 before the macro-crossing buffers, runs 009 to 015); detailed routing clean | runs 016 (3305a45) and 020 (bfd3820), from clean checkouts |
-| routed timing, both modes, slow and fast | not negative | met: func setup +0.046 ns at slow, +2.142 ns typical, +2.862 ns fast; hold +0.085 ns at fast; shift met | sign-off, run 020, bfd3820 |
-| netlist against RTL | proved | passed, but not a full proof: 12 of 21,862 compare points rest on 20,000 random cycles | sign-off, run 020, bfd3820 |
-| static IR drop at peak power | 1.6% per rail | VDD 1.06%, VSS 0.97% at 118.9 mW, typical corner (`runs/020-ir-map.txt`) | sign-off, run 020, bfd3820 |
-| current density at 1.25 x peak | 70% of the LEF limit | 40.5% worst (a VDD Metal1 rail), `make current-density` | run 020, bfd3820 |
-| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 020, bfd3820 |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 020, bfd3820 |
-| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 020, bfd3820 |
-| routing, LVS | clean | clean | sign-off, run 020, bfd3820 |
-| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 020, bfd3820 |
+| routed timing, both modes, slow and fast | not negative | met: func setup +0.150 ns at slow, +2.140 ns typical, +2.861 ns fast; hold +0.083 ns at fast; shift met | sign-off, run 021, 6c28277 |
+| netlist against RTL | proved | passed, but not a full proof: 12 of 21,862 compare points rest on 20,000 random cycles | sign-off, run 021, 6c28277 |
+| static IR drop at peak power | 1.6% per rail | VDD 1.06%, VSS 0.97% at 119.0 mW, typical corner (`runs/021-ir-map.txt`) | sign-off, run 021, 6c28277 |
+| current density at 1.25 x peak | 70% of the LEF limit | 40.5% worst (a VDD Metal1 rail), `make current-density` | run 021, 6c28277 |
+| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 021, 6c28277 |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 021, 6c28277 |
+| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 021, 6c28277 |
+| routing, LVS | clean | clean | sign-off, run 021, 6c28277 |
+| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 021, 6c28277 |
 
 ## State
 
@@ -68,8 +69,10 @@ result's own extraction sizes up drivers of SRAM pins near their limits,
 buffers slow register clock pins, repairs hold and setup, and gives a diode
 to every gate pin within 10% of an antenna limit; it runs twice, the second
 pass on the first one's result and extraction, since its own reroute can
-slow an SRAM input again (run 016). The hand-off views of run 020 were
-written by `make views`, and `doc/integration.rst` gives what the chip needs
+slow an SRAM input again (run 016). It reads the extraction on sign-off's
+capacitance scale at each corner, and first moves each load under the setup
+margin ahead of a hold delay cell that its hold slack can spare (run 021).
+The hand-off views of run 021 were written by `make views`, and `doc/integration.rst` gives what the chip needs
 to place, feed, clock and time the block. Design-review findings 12 and 13
 are decided without an RTL change, with their reasons in
 doc/design_review.rst.
