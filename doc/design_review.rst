@@ -210,4 +210,6 @@ Project findings
        SRAM column for each group of loads that a net reaches only across a
        macro: no overflow on any global route of the route stage, detailed
        route clean (``runs/016-macro-crossings.rst``); run 019 ends in
-       SIGNOFF PASS with them (``runs/019-two-pass-pin-eco.rst``).
+       SIGNOFF PASS with them (``runs/019-two-pass-pin-eco.rst``), run 020
+       repeats it from a clean checkout, and run 021 raises setup at slow to
+       +0.150 ns (``runs/021-corner-parasitics.rst``).
