@@ -118,7 +118,7 @@ Open points
 - The flow now reads the lane paths below sign-off. On ``first`` to
   ``im_save[23]`` the stage read -0.07 ns and sign-off +0.150 ns, with the
   same extraction and scale; the flow's data path was 7.03 ns against
-  sign-off's 6.86 ns, about 4% more at each stage. A one-corner OpenROAD
+  sign-off's 6.86 ns, a few percent more at most stages. A one-corner OpenROAD
   session with the slow libraries, sign-off's slow SPEF and
   ``constraints/func.sdc`` read exactly sign-off's +0.1495 ns, so the gap
   lies in the flow's two-corner session. Its cause was not found.
