@@ -84,7 +84,7 @@ $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.sha
 	$(OPENROAD) flow/place.tcl > $(BUILD)/6_dpl.log 2>&1 || (tail -20 $(BUILD)/6_dpl.log; exit 1)
 
 $(BUILD)/7_cts.sha: $(BUILD)/6_dpl.odb FORCE
-	$(call stamp,$@,$< flow/clock.tcl flow/macro_paths.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/clock.tcl flow/clock_lib.tcl flow/macro_paths.tcl $(SETUP) $(CONSTRAINTS))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha
 	$(OPENROAD) flow/clock.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)
@@ -122,14 +122,27 @@ $(BUILD)/10_eco.spef: $(BUILD)/10_eco.spef.sha
 	  || (tail -20 $(BUILD)/10_eco.spef.log; exit 1)
 
 $(BUILD)/11_pin_eco.sha: $(BUILD)/10_eco.odb FORCE
-	$(call stamp,$@,$< flow/pin_eco.tcl flow/eco_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/pin_eco.tcl flow/eco_lib.tcl flow/clock_lib.tcl flow/macro_paths.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
 
-# Two passes (flow/pin_eco.tcl): the second starts from the first one's database and in-session extraction.
+# Passes of flow/pin_eco.tcl: the first starts from the ECO stage's database and extraction, each next one
+# from the last one's database and in-session extraction. Another pass runs while the last one leaves items
+# open (11_pin_eco_N.open), four at the most; the last pass's database is the stage's result.
+PIN_ECO_PASSES := 4
 $(BUILD)/11_pin_eco.odb: $(BUILD)/11_pin_eco.sha $(BUILD)/10_eco.spef
-	PIN_ECO_FROM=10_eco PIN_ECO_SPEF=$(BUILD)/10_eco.spef PIN_ECO_TO=11_pin_eco_1 \
-	  $(OPENROAD) flow/pin_eco.tcl > $(BUILD)/11_pin_eco_1.log 2>&1 || (tail -20 $(BUILD)/11_pin_eco_1.log; exit 1)
-	PIN_ECO_FROM=11_pin_eco_1 PIN_ECO_SPEF=$(BUILD)/11_pin_eco_1.session.spef PIN_ECO_TO=11_pin_eco \
-	  $(OPENROAD) flow/pin_eco.tcl > $(BUILD)/11_pin_eco.log 2>&1 || (tail -20 $(BUILD)/11_pin_eco.log; exit 1)
+	rm -f $(BUILD)/11_pin_eco_*.open
+	@from=10_eco; spef=$(BUILD)/10_eco.spef; \
+	for pass in $$(seq 1 $(PIN_ECO_PASSES)); do \
+	  to=11_pin_eco_$$pass; \
+	  echo "pin ECO pass $$pass from $$from"; \
+	  PIN_ECO_FROM=$$from PIN_ECO_SPEF=$$spef PIN_ECO_TO=$$to $(OPENROAD) flow/pin_eco.tcl \
+	    > $(BUILD)/$$to.log 2>&1 || { tail -20 $(BUILD)/$$to.log; exit 1; }; \
+	  test -f $(BUILD)/$$to.open || { echo "pin ECO pass $$pass wrote no $$to.open"; exit 1; }; \
+	  from=$$to; spef=$(BUILD)/$$to.session.spef; \
+	  if ! test -s $(BUILD)/$$to.open; then break; fi; \
+	  echo "pin ECO pass $$pass leaves $$(wc -l < $(BUILD)/$$to.open) items open"; \
+	done; \
+	if test -s $(BUILD)/$$from.open; then echo "WARNING: pin ECO ends with items open:"; cat $(BUILD)/$$from.open; fi; \
+	cp $(BUILD)/$$from.odb $(BUILD)/11_pin_eco.odb.new && mv $(BUILD)/11_pin_eco.odb.new $(BUILD)/11_pin_eco.odb
 
 $(BUILD)/final.sha: $(BUILD)/11_pin_eco.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl $(SETUP) $(CONSTRAINTS))

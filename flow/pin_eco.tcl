@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
-# The stage runs twice (Makefile): from the ECO stage's database and its extraction, then again from its own
-# first result and that result's extraction. In run 016 the first pass's reroute lengthened a net into two
+# The stage runs in passes (Makefile): the first from the ECO stage's database and its extraction, each next
+# one from the last one's result and that result's extraction, while a pass leaves items open (WHAT IS LEFT
+# OPEN, at the end), four at the most. In run 016 the first pass's reroute lengthened a net into two
 # SRAM data inputs of bank a1 from 95.5 to 120.4 fF, and sign-off read 0.614 ns of slew at slow against
 # 0.5952; the pass's own check after its reroute had listed both pins.
 foreach name {PIN_ECO_FROM PIN_ECO_SPEF PIN_ECO_TO} {
@@ -26,6 +27,8 @@ set block [ord::get_db_block]
 set_routing_resources
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir eco_lib.tcl]
+source [file join $flow_dir macro_paths.tcl]
+source [file join $flow_dir clock_lib.tcl]
 # Sign-off scales every capacitance of its extraction by 1.12 at slow and 0.88 at fast, through the SPEF's
 # C_UNIT. In run 020 its worst setup path (u_axil_slave.write_req to read_data[22]) read +0.046 ns there
 # and +0.432 ns on this stage's nominal extraction, and this stage left it alone. Each corner here reads a
@@ -135,6 +138,138 @@ proc slow_register_clock_pins {} {
   }
   return $found
 }
+
+# SRAM CLOCK LEADS ON EXTRACTED WIRES
+# The clock stage hangs each SRAM clock tap on the tree where placement estimates give a lead of 0.39 to
+# 0.51 ns at slow over the mean register arrival. Routing moves the leads: on run 024's final database the
+# clock report read 0.290 ns at banks b2 and b3, whose taps hung on delaybuf_3_clk_core (2.426 ns), and
+# 0.606 ns at plane 1, whose tap hung on clkbuf_2_0_1_clk_core 1,419 um from the plane's clock pin, against
+# 0.3 to 0.6 ns. Here each lead is read on the extraction at slow. A lead outside 0.36 to 0.54 ns moves its
+# tap's input to the tree buffer, within 200 um of the tap, clear of macros and with fewer than 8 loads,
+# whose arrival gives the lead nearest to 0.45 ns. The tap stays where it is, so the tap and its wire to the
+# SRAM are taken to keep the delay that they have now; the wire from the tree buffer is charged at 0.2 ps
+# per um in the choice. The two nets whose loads change are routed again.
+set lead_target 0.45
+set lead_window {0.36 0.54}
+set lead_reach 200.0
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Each SRAM's lead in ns at slow, as a dictionary on the SRAM's instance name.
+proc sram_clock_leads {} {
+  set register_mean [mean [register_arrivals clk_core slow]]
+  set leads [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [clock_arrival [get_pins [$inst getName]/A_CLK] clk_core slow]
+      dict set leads [$inst getName] [expr {$register_mean - $arrival}]
+    }
+  }
+  return $leads
+}
+
+proc lead_is_open {lead} {
+  lassign $::lead_window low high
+  return [expr {$lead < $low || $lead > $high}]
+}
+
+# Moves as {tap new_source expected_lead}, planned on the current timing; SRAMs that no move brings nearer
+# to the target are reported.
+proc plan_tap_moves {leads} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set register_mean [mean [register_arrivals clk_core slow]]
+  set boxes [macro_boxes]
+  set buffers {}
+  foreach buffer [tree_buffers] {
+    if {![string match sram_clock_tap_* [[lindex $buffer 0] getName]]} {
+      lappend buffers $buffer
+    }
+  }
+  set added [dict create]
+  set moves {}
+  dict for {name lead} $leads {
+    if {![lead_is_open $lead]} {
+      continue
+    }
+    set sram [$block findInst $name]
+    set tap [net_driver [[$sram findITerm A_CLK] getNet]]
+    if {$tap eq "" || ![string match sram_clock_tap_* [$tap getName]]} {
+      puts "WARNING: $name/A_CLK is not driven by an SRAM clock tap"
+      continue
+    }
+    set source [net_driver [[$tap findITerm A] getNet]]
+    set through [expr {[clock_arrival [get_pins $name/A_CLK] clk_core slow]
+                       - [clock_arrival [get_pins [$source getName]/X] clk_core slow]}]
+    lassign [$tap getLocation] tap_x tap_y
+    set best {}
+    foreach buffer $buffers {
+      lassign $buffer inst arrival x y
+      if {$inst eq $source} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      set loads [expr {[input_loads $net] + ([dict exists $added [$inst getName]] ? [dict get $added [$inst getName]] : 0)}]
+      set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($units)}]
+      if {$loads >= 8 || $distance > $::lead_reach || ![path_is_clear $x $y $tap_x $tap_y $boxes]} {
+        continue
+      }
+      set expected [expr {$register_mean - $arrival - $through - 0.2e-3 * $distance}]
+      set cost [expr {abs($expected - $::lead_target) + 0.2e-3 * $distance}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $inst $expected $distance]
+      }
+    }
+    if {![llength $best] || abs([lindex $best 2] - $::lead_target) >= abs($lead - $::lead_target)} {
+      puts [format "WARNING: SRAM clock lead of %s at %.3f ns: no tree buffer within reach brings it nearer" \
+        $name $lead]
+      continue
+    }
+    lassign $best cost inst expected distance
+    dict incr added [$inst getName]
+    lappend moves [list $tap $inst $expected]
+    puts [format "SRAM clock lead of %s at %.3f ns: tap %s from %s to %s, %.0f um away, %.3f ns expected" \
+      $name $lead [$tap getName] [$source getName] [$inst getName] $distance $expected]
+  }
+  return $moves
+}
+
+proc apply_tap_moves {moves} {
+  foreach move $moves {
+    lassign $move tap source expected
+    set input [$tap findITerm A]
+    set new_net [[$source findITerm X] getNet]
+    foreach net [list [$input getNet] $new_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $input disconnect
+    $input connect $new_net
+  }
+}
+
+set leads [sram_clock_leads]
+dict for {name lead} $leads {
+  puts [format "SRAM clock lead at slow: %-34s %.3f ns" $name $lead]
+}
+set tap_moves [plan_tap_moves $leads]
 
 lassign [macro_pin_misses] slew_pins cap_pins
 set clock_pins [slow_register_clock_pins]
@@ -376,10 +511,11 @@ proc downsize_on_setup_paths {} {
 
 set unrepaired {}
 if {[llength $slew_pins] || [llength $cap_pins] || [llength $antenna_pins] || [llength $clock_pins]
-    || $repair_timing} {
+    || [llength $tap_moves] || $repair_timing} {
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
+  apply_tap_moves $tap_moves
 
   # A slow SRAM input gets a stronger driver. A clock tap already has the largest buffer and is left to
   # the clock tree stage; it is reported.
@@ -483,3 +619,31 @@ lassign [macro_pin_misses] slew_pins cap_pins
 set clock_pins [slow_register_clock_pins]
 puts "after the pin ECO, register clock pins over $register_clock_slew ns of slew: [llength $clock_pins]"
 puts "after the pin ECO, SRAM pins within the margin: slew [llength $slew_pins] $slew_pins, capacitance [llength $cap_pins] $cap_pins"
+
+# WHAT IS LEFT OPEN
+# Every SRAM pin within its margin, register clock pin over its slew and SRAM clock lead outside its window
+# after this pass, one a line, in ${to}.open; the Makefile runs another pass while the file is not empty.
+# In run 024 the second and last pass left bank b3's A_DOUT[46] listed within the margin after its own
+# reroute, and sign-off read 67.99 fF there at slow against 64.
+set left_open {}
+foreach pin $slew_pins {
+  lappend left_open "SRAM input slew within the margin: $pin"
+}
+foreach pin $cap_pins {
+  lappend left_open "SRAM output capacitance within the margin: $pin"
+}
+foreach pin $clock_pins {
+  lappend left_open "register clock slew over $register_clock_slew ns: [get_full_name $pin]"
+}
+dict for {name lead} [sram_clock_leads] {
+  puts [format "after the pin ECO, SRAM clock lead at slow: %-34s %.3f ns" $name $lead]
+  if {[lead_is_open $lead]} {
+    lappend left_open [format "SRAM clock lead outside %.2f to %.2f ns: %s %.3f ns" {*}$lead_window $name $lead]
+  }
+}
+set channel [open $build_dir/$to.open w]
+foreach line $left_open {
+  puts $channel $line
+}
+close $channel
+puts "after the pin ECO, items open: [llength $left_open]"
