@@ -86,6 +86,8 @@ Plan review
      - ``signoff`` ir at the peak window, and the current-density script at
        the jumpers and taps: run 006, VDD 1.25%, VSS 1.15% of 1.6%;
        current density at most 57.8% of the LEF limit, against 70% (``make current-density``).
+       Run 026 (``make signoff`` from a clean checkout): VDD 1.08%, VSS
+       0.94%; current density at most 43.3% (a Metal1 rail).
    * - 9
      - The phase of ``clk_cfg`` against ``clk_core`` had no budget; a 0.13 to
        0.45 ns lag turns a +0.03 ns hold slack into -0.10 ns.
@@ -94,13 +96,16 @@ Plan review
        modelled as source latency in both modes.
      - ``signoff`` timing, setup and hold between the clocks at slow and
        fast: run 006, hold between the clocks passes at every corner; setup between them fails at slow, where the worst func path runs from clk_cfg to clk_core (-8.171 ns, mostly routing detours, runs/006).
+       Run 026: setup and hold met in both modes at every corner (func
+       setup +0.073 ns at slow, hold +0.031 ns at fast), SIGNOFF PASS.
    * - 10
      - TopMetal1 spread evenly puts only 40 um per rail over the logic, and a
        load at mid-height drops about 30 mV against 19.2 mV.
      - medium
      - Most strap width over the west logic strip; 19.2 mV split 11 / 3 / 5.
      - ``signoff`` ir at the peak window, with the drop map in ``runs/``:
-       run 006, worst VDD drop 15.1 mV (1.25%) (``runs/006-ir-map.txt``).
+       run 006, worst VDD drop 15.1 mV (1.25%) (``runs/006-ir-map.txt``);
+       run 026, 12.9 mV (1.08%) (``runs/026-ir-map.txt``).
 
 Second review
 -------------
@@ -212,4 +217,7 @@ Project findings
        route clean (``runs/016-macro-crossings.rst``); run 019 ends in
        SIGNOFF PASS with them (``runs/019-two-pass-pin-eco.rst``), run 020
        repeats it from a clean checkout, and run 021 raises setup at slow to
-       +0.150 ns (``runs/021-corner-parasitics.rst``).
+       +0.150 ns (``runs/021-corner-parasitics.rst``). Run 026, ``make
+       signoff`` from a clean checkout after the RTL change of run 022: no
+       overflow, detailed route clean, SIGNOFF PASS
+       (``runs/025-clock-leads.rst``).

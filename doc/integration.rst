@@ -108,22 +108,22 @@ clock tree to the block's insertion delay.
      - fast, mean (min to max), ns
      - count
    * - ``clk_core`` registers
-     - 2.821 (2.533 to 3.072)
+     - 2.820 (2.533 to 3.072)
      - 1.288 (1.152 to 1.486)
      - 6,032
    * - ``clk_core`` SRAM clock pins
-     - 2.376 (2.215 to 2.531)
-     - 1.097 (1.008 to 1.200)
+     - 2.369 (2.320 to 2.429)
+     - 1.093 (1.051 to 1.152)
      - 11
    * - ``clk_cfg`` registers
-     - 2.995 (2.980 to 3.002)
-     - 1.421 (1.407 to 1.428)
+     - 2.992 (2.977 to 2.999)
+     - 1.420 (1.406 to 1.427)
      - 156
 
-The figures are from ``make clock-report`` on run 024's extracted
-parasitics; the target stopped at the slow corner, whose SRAM lead (0.290 to
-0.606 ns) misses the plan's 0.3 to 0.6 ns, and the fast corner was run with
-the same script by hand (lead 0.088 to 0.280 ns).
+The figures are from ``make clock-report`` on run 026's extracted
+parasitics: the SRAM clock pins lead the mean register arrival by 0.391 to
+0.500 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.135 to
+0.237 ns at fast.
 
 Resets and test
 ---------------
@@ -136,7 +136,7 @@ Ports).
 
 Scan shifts at 25 MHz with ``scan_en`` high, which opens every clock gate
 and disables every SRAM. Chains 0 to 6 hold 861 or 862 ``clk_core``
-flops each (run 024), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
+flops each (run 026), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
 must pulse both clocks during shift. In functional mode ``scan_en`` must be
 held at 0. The SRAMs' BIST ports are tied off inside the block.
 
@@ -145,10 +145,8 @@ Limits of the hand-off
 
 - Sign-off's DRC runs the kit's deck without the density rules. Metal and
   Activ fill for density is left to the chip's fill step.
-- The block meets timing with small margins: setup +0.055 ns at slow and
-  hold +0.032 ns at fast (run 024). It is not signed off: one SRAM output
-  (bank b3 ``A_DOUT[46]``) drives 67.99 fF against its 64 fF limit, and the
-  SRAM clock leads miss their window (``signoff/pending``). Chip-level derates or clock arrival
+- The block is signed off (run 026, SIGNOFF PASS) with small timing
+  margins: setup +0.073 ns at slow and hold +0.031 ns at fast. Chip-level derates or clock arrival
   beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
 - The timing models are abstracts of the routed block. Flat timing of the
   block is its sign-off timing, and the chip's flat or hierarchical timing

@@ -237,6 +237,24 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 0
      - 0
      - 4.26
+   * - 025
+     - sign-off, ``make pin-eco`` and ``make signoff`` with run 024's stages up to the ECO stage (SIGNOFF FAIL: two pending rows that no longer failed)
+     - d7ba313
+     - +0.073
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 4.26
+   * - 026
+     - sign-off, ``make signoff`` from a clean checkout (SIGNOFF PASS; every own check passed)
+     - 4147f02
+     - +0.073
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -261,4 +279,6 @@ from a clean checkout; SIGNOFF PASS, the same databases as run 019), run 021 (th
 stage on sign-off's corner parasitics, with hold delay cells bypassed on setup paths; SIGNOFF PASS), runs 022
 to 024 (one record: sign-off on the kit's Liberty, a pulse-0 flag register for each lane, rebuffer chains
 removed after every setup repair, ``make signoff`` from a clean checkout; then oversized inverters and
-buffers downsized in the pin ECO stage, from run 022's stages, and SRAM output buffers left at their size).
+buffers downsized in the pin ECO stage, from run 022's stages, and SRAM output buffers left at their size), runs 025 and 026 (one record: SRAM clock
+leads retuned on extracted wires and pin ECO passes until nothing is open; ``make signoff`` from a clean
+checkout ends in SIGNOFF PASS).
