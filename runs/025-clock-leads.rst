@@ -170,6 +170,13 @@ over any rule).
 ``runs/signoff.csv``. The layout picture ``runs/tdp_top_routed.png`` is
 run 026's GDS (``scripts/layout_picture.py``).
 
+``make views`` then wrote the hand-off views from run 026's database in 4
+minutes. Their check passed: the slow, typical and fast Liberty views,
+each from a session with one corner, give ``clk_core`` to ``r_valid``
+rising 4.248, 2.673 and 1.795 ns, and the LEF (1,479.84 x 3,039.12 um)
+has the netlist's 259 signal ports and VDD and VSS on TopMetal1. ``make
+views-selftest`` passed.
+
 CI (``.ci/run`` on a clean checkout at ``4147f02``, empty ``HOME``) passed
 its 7 steps in 15 minutes.
 

@@ -8,51 +8,50 @@ reports the cells that pass an ordered-statistic threshold across range and a
 peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 56,000 logic cells and 11 SRAM macros.
 
-![tdp_top routed, run 024](runs/tdp_top_routed.png)
+![tdp_top routed, run 026](runs/tdp_top_routed.png)
 
-The block is **not signed off**. Sign-off now times the standard cells
-with the kit's own Liberty (revision 0.1.4), which the flow and the views
-read; on it, run 021's layout, which had passed with the copy in the flow
-scripts' platform (revision 0.1.3), missed setup at slow by 0.071 ns on the
-lanes' pulse-0 flag paths. Each lane now has its own flag register (an RTL
-change, run 022). Run 022, `make signoff` from a clean checkout at a9632fc,
-ended at -0.272 ns on the cell counter's carry chain, whose inverters were
-oversized; runs 023 and 024 began at the pin ECO stage from run 022's stage
-files, with a downsizing step. Run 024 (commit c6e2105) ends in `SIGNOFF
-FAIL tdp_top: 29 passed; failed: electrical`: setup and hold are met in
-both modes at every corner (func setup +0.055 ns at slow, hold +0.032 ns at
-fast), and one SRAM output, bank b3's `A_DOUT[46]`, drives 67.99 fF against
-its 64 fF limit. The own clock report fails as well: the SRAM clock leads
-span 0.290 to 0.606 ns against 0.3 to 0.6 ns. Both misses stand in
-`signoff/pending`; the record is `runs/022-kit-liberty.rst`. Global routing
-ends without overflow. `runs/signoff.csv` holds run 023's figures, written
-by `signoff run --only bench,size,placement,slack,exceptions,power,routing
---record`, and run 024's record check passed against them.
+Run 026, `make signoff` from a clean checkout at 4147f02, ends in
+`SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`, and every own check passed (floorplan, clock report, scan flush,
+four-state reset, current density, strict antennas). Setup and hold are met
+in both modes at every corner (func setup +0.073 ns at slow, hold +0.031 ns
+at fast), every SRAM pin is within its Liberty limits, and the SRAM clock
+leads span 0.391 to 0.500 ns at slow against the plan's 0.3 to 0.6 ns.
+Sign-off times the standard cells with the kit's own Liberty (revision
+0.1.4), as the flow and the views do (`runs/022-kit-liberty.rst`). Run 024
+had missed an SRAM output's capacitance and the lead window; the pin ECO
+stage now reads the SRAM clock leads on extracted wires and moves a tap
+where one strays, and repeats while a pass leaves anything open
+(`runs/025-clock-leads.rst`). Global routing ends without overflow.
+Run 026's record check passed against run 023's figures; `runs/signoff.csv`
+now holds run 026's, written after its sign-off by `signoff run --only
+bench,size,placement,slack,exceptions,power,routing --record` on the same
+database.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 | `test=sustained`, run 003, 6fc0112 |
-| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 024, c6e2105 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 024, c6e2105 |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 024, c6e2105 |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 026, 4147f02 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the three survivors are explained in `tb/tdp_tb.sv` | sign-off, run 026, 4147f02 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 026, 4147f02 |
 | logic cells | about 31,000 (ceiling 62,000) | 56,051 instances after synthesis, scan and ties | run 009, e5ab743 |
-| utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 024, c6e2105 (run 009: 52.91%) |
+| utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 026, 4147f02 (run 009: 52.91%) |
 | outline (frozen) | north-south twice east-west | die 1,479.84 x 3,039.12 um, core 1,459.68 x 2,918.16 um | run 004, e381677 |
 | placed clk_core WNS, slow | no worse than -0.42 ns | -0.096 ns, on wire estimates 1.3 times the Steiner length | run 009, e5ab743 |
-| SRAM clock lead | 0.3 to 0.6 ns | **missed**: 0.290 to 0.606 ns at slow, extracted (register skew 0.539 ns), `make clock-report` fails; listed in `signoff/pending` | run 024, c6e2105 |
-| global-route overflow | 0 | 0 on every global route of the route stage (318 before the macro-crossing buffers, runs 009 to 015); detailed routing clean | runs 016 (3305a45) and 020 (bfd3820), from clean checkouts; run 022 (a9632fc, clean checkout): 0 in the route stage's final congestion report |
-| routed timing, both modes, slow and fast | not negative | met: func setup +0.055 ns at slow, +2.346 ns typical, +2.952 ns fast; hold +0.032 ns at fast; shift met | sign-off, run 024, c6e2105 |
-| netlist against RTL | proved | passed, but not a full proof: 12 of 21,877 compare points rest on 20,000 random cycles | sign-off, run 022, a9632fc |
-| static IR drop at peak power | 1.6% per rail | VDD 1.08%, VSS 0.94% at 117.2 mW, typical corner (`runs/024-ir-map.txt`) | sign-off, run 024, c6e2105 |
-| current density at 1.25 x peak | 70% of the LEF limit | 43.3% worst (a Metal1 rail), `make current-density` | run 024, c6e2105 |
-| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 024, c6e2105 |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 024, c6e2105 |
-| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 024, c6e2105 |
-| SRAM pin limits (Liberty slew and capacitance) | met | **missed** on one pin: bank b3 `A_DOUT[46]` 67.99 fF at slow (limit 64); listed in `signoff/pending` | sign-off, run 024, c6e2105 |
-| routing, LVS | clean | clean | sign-off, run 024, c6e2105 |
-| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 024, c6e2105 |
+| SRAM clock lead | 0.3 to 0.6 ns | met: 0.391 to 0.500 ns at slow, extracted (SRAM spread 0.109 ns, register skew 0.539 ns); 0.135 to 0.237 ns at fast; `make clock-report` | run 026, 4147f02 (run 024: 0.290 to 0.606 ns, missed) |
+| global-route overflow | 0 | 0 on every global route of the route stage (318 before the macro-crossing buffers, runs 009 to 015); detailed routing clean | runs 016 (3305a45) and 020 (bfd3820), from clean checkouts; runs 022 (a9632fc) and 026 (4147f02), clean checkouts: 0 in the route stage's final congestion report |
+| routed timing, both modes, slow and fast | not negative | met: func setup +0.073 ns at slow, +2.351 ns typical, +2.955 ns fast; hold +0.031 ns at fast; shift met | sign-off, run 026, 4147f02 |
+| netlist against RTL | proved | passed, but not a full proof: 12 of 21,877 compare points rest on 20,000 random cycles | sign-off, run 026, 4147f02 |
+| static IR drop at peak power | 1.6% per rail | VDD 1.08%, VSS 0.94% at 117.2 mW, typical corner (`runs/026-ir-map.txt`) | sign-off, run 026, 4147f02 |
+| current density at 1.25 x peak | 70% of the LEF limit | 43.3% worst (a Metal1 rail), `make current-density` | run 026, 4147f02 |
+| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 026, 4147f02 |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains, `make scan-flush` | run 026, 4147f02 |
+| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 026, 4147f02 |
+| SRAM pin limits (Liberty slew and capacitance) | met | met on every SRAM pin (run 024 missed bank b3 `A_DOUT[46]`, 67.99 fF against 64) | sign-off, run 026, 4147f02 |
+| routing, LVS | clean | clean | sign-off, run 026, 4147f02 |
+| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 026, 4147f02 |
 
 ## State
 
@@ -72,9 +71,13 @@ as their Steiner trees, to cover the global router's detours, and the flow
 holds every pin to 1.0 ns of slew (sign-off keeps the Liberty limits). After the ECO stage, a pin ECO stage on the ECO
 result's own extraction sizes up drivers of SRAM pins near their limits,
 buffers slow register clock pins, repairs hold and setup, and gives a diode
-to every gate pin within 10% of an antenna limit; it runs twice, the second
-pass on the first one's result and extraction, since its own reroute can
-slow an SRAM input again (run 016). It reads the extraction on sign-off's
+to every gate pin within 10% of an antenna limit; it also reads the SRAM
+clock leads on the extracted wires and moves a tap whose lead strays from
+0.36 to 0.54 ns to another tree buffer nearby (run 025). It runs in passes,
+each on the last one's result and extraction, while a pass leaves an SRAM
+pin within its margin, a slow register clock pin or a stray lead, four at
+the most, since its own reroute can load an SRAM pin again (runs 016 and
+024). It reads the extraction on sign-off's
 capacitance scale at each corner, and first moves each load under the setup
 margin ahead of a hold delay cell that its hold slack can spare (run 021),
 and on the paths to the 20 worst endpoints gives oversized inverters and
@@ -84,13 +87,17 @@ onto side paths (run 022). The flow, the hand-off views and sign-off all
 time the standard cells with the kit's Liberty (revision 0.1.4); sign-off's
 default, the flow scripts' copy of revision 0.1.3, read run 021's layout
 0.22 ns more optimistic (`runs/022-kit-liberty.rst`).
-The hand-off views were last written by `make views` from run 021's
-database, before the RTL change; they were not written for runs 022 to 024.
+The hand-off views were written by `make views` from run 026's
+database; their check passed (each Liberty view written in a session of
+its own, clock to `r_valid` rising 4.248, 2.673 and 1.795 ns at slow,
+typical and fast; the LEF's 259 signal ports and its VDD and VSS pins
+match the netlist), and `make views-selftest` passed.
 `doc/integration.rst` gives what the chip needs to place, feed, clock and
-time the block. Open: the SRAM clock leads are set on placement estimates
-and not tuned again after routing, and the pin ECO stage's second pass can
-still leave an SRAM pin that its own reroute loaded past a limit (both in
-`signoff/pending`). Design-review findings 12 and 13
+time the block. `signoff/pending` is empty. Open points, none of them a
+miss: setup at slow keeps +0.073 ns and hold at fast +0.031 ns, small
+margins; the pin ECO stops after four passes whatever is left open (run 026
+needed three); the netlist check rests 12 compare points on random cycles.
+Design-review findings 12 and 13
 are decided without an RTL change, with their reasons in
 doc/design_review.rst.
 
