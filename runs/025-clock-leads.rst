@@ -180,6 +180,13 @@ views-selftest`` passed.
 CI (``.ci/run`` on a clean checkout at ``4147f02``, empty ``HOME``) passed
 its 7 steps in 15 minutes.
 
+``make signoff`` ran once more in the same clone at ``77fa708``, whose
+changes after ``4147f02`` are this record, the README, the integration notes,
+the design review and ``runs/signoff.csv`` with run 026's figures: every
+stage was up to date, and it ended in ``SIGNOFF PASS tdp_top: 30 passed``
+with the record check at 17 of 17 against those figures, and every own
+check passed (exit 0).
+
 Open points
 -----------
 
