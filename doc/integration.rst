@@ -110,7 +110,7 @@ quarter of its arc's tolerance. The check fails on any arc outside its
 tolerance, on an arc that is missing on either side, and on a file or report
 line that it cannot read.
 
-We compared run 026's database and its SPEF of each corner with the models
+The check compared run 026's database and its SPEF of each corner with the models
 that run 026 wrote, and with models written again from the same database by
 the present ``views.tcl``. Every corner has 274 setup, 274 hold, 210 late,
 210 early and 8 insertion arcs. The figures are the worst difference, model
@@ -348,7 +348,7 @@ Limits of the hand-off
 - The models' setup and hold arcs are scalar, taken at zero input slew.
   With the specification's ``sg13g2_buf_2`` at every input, flat setup
   is 17 to 92 ps larger at slow and 5 to 26 ps at fast, and hold 15 to 82 ps
-  and 5 to 23 ps smaller (run 026, ``rst_core_n`` worst). We measured this
+  and 5 to 23 ps smaller (run 026, ``rst_core_n`` worst). This was measured
   once, by timing the flat side again with each input's slew from that
   driver, and ``make views`` does not repeat it. A chip that times the block
   with the models must keep that much setup margin at the inputs, and more

@@ -90,7 +90,7 @@ Sign-off runs the bench at the default count only. ``make lanes`` builds the
 bench once for each of one and three lanes, with ``TDP_LANES`` defined so that
 the bench sets ``LANES`` of its ``tdp_top``, and runs all 12 runs. The bench
 reads the lane count from ``ID`` and derives every expected cell time from
-it. We ran ``make lanes`` and ``tb/run_bench.sh`` on commit ``8b18bee``:
+it. ``make lanes`` and ``tb/run_bench.sh`` ran on commit ``8b18bee``:
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ it. We ran ``make lanes`` and ``tb/run_bench.sh`` on commit ``8b18bee``:
      - 12 of 12
      - 8,192
 
-We also put mutant 107 of the sign-off draw into a copy of the RTL by hand
+Mutant 107 of the sign-off draw was also put into a copy of the RTL by hand
 (``cfg_arready`` inverted as the load condition of ``read_addr`` in
 ``tdp_axil_slave``). The mutant loads ``read_addr`` in every ``clk_cfg``
 cycle except that of the handshake, so an address that the master puts up
@@ -134,7 +134,7 @@ flop setup, a capture flop at the macro pins on a common clock leaves
 
     8.333 - 0.25 - 6.93 - 0.10 = 1.05 ns
 
-for the wire from the pins to the flop and clock skew. We clock the SRAMs 0.3 to
+for the wire from the pins to the flop and clock skew. The SRAMs are clocked 0.3 to
 0.6 ns ahead of the logic flops, which raises this to 1.35 to 1.65 ns, and put
 the capture flop at the pins with no logic in front. The same offset helps the
 SRAM input hold times (0.85 ns address and 1.05 ns data at slow, 0.34 and
@@ -336,11 +336,11 @@ The static IR drop limit is 2% per rail at 1.25 times the peak power. Drop
 scales with current, so the limit at the measured peak power is 1.6%
 (19.2 mV at 1.2 V). Likewise the current density in every rail, strap and via
 must stay under ``70% / 1.25 = 56%`` of the LEF limit at the measured power.
-We expect about 100 mW at peak. The worst drop is at the lanes in mid-block,
+The estimate is about 100 mW at peak. The worst drop is at the lanes in mid-block,
 about 1.4 mm from both tap rows. A TopMetal1 strap fed from both ends drops
 ``I R / 8`` for a uniform load, so about 100 um of TopMetal1 width per rail is
-needed, most of it over the west logic strip where the current is drawn. We
-split the 19.2 mV as 11 mV in the TopMetal1 straps, 3 mV in the edge buses and
+needed, most of it over the west logic strip where the current is drawn. The
+19.2 mV are split as 11 mV in the TopMetal1 straps, 3 mV in the edge buses and
 jumpers, and 5 mV in the Metal5 straps, via stacks and Metal1 rails.
 
 Decoupling capacitance
@@ -350,8 +350,8 @@ In the peak window of run 026 (``test=sustained``, sign-off's power at the
 typical corner) the block draws 117.2 mW, 36.4 mW of it in the clock
 network. Per ``clk_core`` cycle that is ``Q = P / (V f) = 0.814 nC``, and the
 clock network's share, 0.253 nC, is drawn in the few hundred picoseconds
-after each rising edge, faster than the chip's supply can follow. We size
-the decap so that this charge alone would droop the local supply by no more
+after each rising edge, faster than the chip's supply can follow. The
+decap is sized so that this charge alone would droop the local supply by no more
 than 10% of 1.2 V:
 
     C = 0.253 nC / 0.12 V = 2.1 nF
@@ -380,7 +380,7 @@ Fill cells take the remaining sites.
 Spare cells
 -----------
 
-Metal-only ECOs need gates already on the die. We add spare cells at about
+Metal-only ECOs need gates already on the die. Spare cells are added at about
 1% of the logic: sign-off counted 47,662 logic cells in run 026, which gives
 476, and groups of 13 give 34 groups or 442 cells (0.93%). A group follows
 the netlist's most used functions (run 026's final netlist: ``xnor2``

@@ -1,7 +1,7 @@
 Run 001: first synthesis and the choice of LANES
 ================================================
 
-We synthesized the full RTL with ``flow/synth.tcl`` (Yosys, ABC mapped for
+The full RTL was synthesized with ``flow/synth.tcl`` (Yosys, ABC mapped for
 delay at 8,333 ps, slow Liberty) in its per-unit form (``SYNTH_UNITS=1``,
 hierarchy kept), once with ``LANES = 2`` and once with ``-G LANES=3``. All 11
 macros are in both netlists at full size. Counts are logic cells without

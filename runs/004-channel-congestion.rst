@@ -3,8 +3,8 @@ Run 004: congestion over the SRAM column
 
 The global-route estimate after placement in run 002 overflowed by 7,034
 edges, and 95% of it lay on edges of zero capacity over the SRAM column, where
-the macros block Metal1 to Metal4 and the grid takes most of Metal5. We took
-six placements of the RTL (``make place``, 4 threads) to find the
+the macros block Metal1 to Metal4 and the grid takes most of Metal5. Six
+placements of the RTL were taken (``make place``, 4 threads) to find the
 cause. Each figure below is from ``build/tdp_top/6_dpl.summary.rpt`` and the
 congestion report of the estimate at the end of ``flow/place.tcl``.
 

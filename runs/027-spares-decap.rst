@@ -98,8 +98,8 @@ Five faults met on the way to the final database, each fixed where it arose:
   now reads the pin ECO's result from DEF, sets the grid stage's supply
   connection rules and the spares' ``dont_touch`` again (DEF carries
   neither), and checks every supply pin. Its first sign-off, before the rules
-  were set again, failed ``grid`` on 117,800 fill supply pins. We did not
-  reduce the odb fault to a test case.
+  were set again, failed ``grid`` on 117,800 fill supply pins. The odb
+  fault was not reduced to a test case.
 
 Removing the unused fill-removal procedure from ``flow/sites_lib.tcl`` changed
 an input of the route stage's content stamp after that stage had run. The
@@ -241,7 +241,7 @@ flag ``g_lane[0].u_lane.first`` to ``u_w_mul.re_save[47]`` of its phasor
 loop (+0.0633 ns). The pin ECO's own reading of its last pass was +0.063 ns
 as well: the pass repairs setup to a margin of 0.2 ns by sizing and pin
 swaps only, and found nothing more on that path. The placement of the lane
-moved with the spare cells, and we did not trace the 9 ps further in this
+moved with the spare cells, and the 9 ps were not traced further in this
 run. Hold at fast gained 19 ps. The VDD drop rose by 0.09 points; its worst
 node is again in the b0 and b1 pair channel (``runs/027-ir-map.txt``), and
 the rise was not traced either.
