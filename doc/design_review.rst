@@ -285,3 +285,66 @@ Project findings
        connection rules again, and fills.
      - run 027's ECO, pin ECO and final stages, and its sign-off
        (``runs/027-spares-decap.rst``)
+   * - 21
+     - The Liberty views of run 026 had never been held to flat timing.
+       Compared arc by arc, their setup and hold arcs missed it by up to
+       0.34 ns at slow (0.12 to 0.34 ns optimistic), because
+       ``write_timing_model`` sets the derates aside, so the check arcs
+       carried no OCV.
+     - high
+     - ``views.tcl`` takes each setup and hold arc again from the block's
+       derated paths in the same session.
+     - ``make views`` and its check of every arc against flat timing at each
+       corner (1 ps for setup and hold arcs), run 027 and the release run
+       028; the same comparison fails in ``make views-selftest`` on a
+       clock-to-output arc made 0.2 ns late
+   * - 22
+     - ``write_timing_model`` based each output's load table on the delay at
+       the constrained 20 fF, so the chip's own load came on top of it: run
+       026's clock-to-output arcs were 23 to 118 ps late at slow.
+     - medium
+     - The view session leaves ``set_load`` out, as it leaves
+       ``set_driving_cell`` out.
+     - the clock-to-output arcs of the views check, with a tolerance derived
+       from the table's interpolation and the output wire
+       (doc/integration.rst, Timing views against flat timing); runs 027
+       and 028
+   * - 23
+     - The models kept only the late arrival at each output; the early one is
+       38 to 71 ps shorter at slow, so a chip would read hold at the block's
+       outputs that much too optimistic.
+     - medium
+     - Early views (``tdp_top_CORNER_early.lib``) carry each
+       clock-to-output table moved to the early arrival, for the chip's min
+       analysis.
+     - the early arcs of the views check (210 a corner); runs 027 and 028
+   * - 24
+     - With several corners loaded in one session, a timing model takes the
+       slow corner's clock-to-output at the fast corner and hides hold misses
+       at the chip.
+     - high
+     - Each corner, mode and the abstract is written in an OpenROAD session
+       of its own.
+     - ``make views-selftest`` fails a fast model that carries slow timing;
+       the views check at each corner, runs 027 and 028
+   * - 25
+     - The abstract carries no antenna figures, so a chip router or antenna
+       check that reads only the LEF sees no gate behind an input pin. 111 of
+       the 140 connected inputs have no diode at their load.
+     - medium
+     - Open in release 1.0. The integration notes give the gate area behind
+       each input and ask for a diode or a check on the merged GDS.
+     - read from run 028's final database and the kit's cell LEF
+       (doc/integration.rst, Antenna data at the pins); not checked by any
+       target
+   * - 26
+     - The block holds no fill and lies under the kit's 25% window density on
+       Metal2 to Metal5 (down to 8.33% on Metal5), so the chip must fill
+       inside it. That fill is untimed: with every wire capacitance 5%
+       higher, func setup at slow falls from +0.063 to -0.033 ns.
+     - high
+     - Open in release 1.0. The integration notes say how the chip fills and
+       that it must time the block again; timed fill inside the block is the
+       first item for the next release.
+     - the kit's density deck on run 028's final GDS and the capacitance
+       sensitivity in ``runs/028-release-1.0.rst``

@@ -184,13 +184,20 @@ causes in how they were written. Each is now fixed in ``views.tcl``:
   ranges make the early arrival 38 to 71 ps shorter at slow and 21 to 47 ps
   at fast, at the same edge. The early views carry it.
 
-The views that ``make views`` wrote from run 027's database pass the check
-at every corner: 976 arcs a corner, worst difference 0.6 ps (an output's
-late clock to output, against a tolerance of 3.2 to 3.9 ps).
+The views that ``make views`` wrote from run 028's database pass the check
+at every corner, 976 arcs a corner. The largest differences are clock to
+output arcs of ``clk_cfg`` outputs: 1.52 ps at slow (``cfg_rdata[4]``),
+1.49 ps at typical (``cfg_bvalid``) and 1.65 ps at fast (``cfg_wready``,
+against a tolerance of 6.65 ps). No arc used more than 24.8% of its
+tolerance, and the setup, hold and insertion arcs agreed within 0.01 ps.
+Run 027's notes gave the worst difference as 0.6 ps; that was the
+difference of the arc with the least margin left (``r_data[25]`` at fast,
+0.55 ps of 3.23 ps), not the largest one. Run 028's views are byte for byte
+run 027's.
 
-No corner took another corner's delays, and the insertion delays agreed
-exactly. ``timing_CORNER.rpt`` in the views folder lists every arc with both
-figures, and ``timing.log`` the five worst of each kind at each corner.
+No corner took another corner's delays. ``timing_CORNER.rpt`` in the views
+folder lists every arc with both figures, and ``timing.log`` the five arcs
+of each kind at each corner with the least margin left.
 
 Placement and pins
 ------------------
@@ -201,6 +208,48 @@ edge on Metal3, in the hub's order from north to south: AXI4-Lite, report
 stream, ``clk_cfg``, ``clk_core``, sample stream. Resets and scan are on the
 south edge on Metal4. Metal1 to TopMetal1 are blocked over the whole block,
 so chip routing crosses it on TopMetal2 only.
+
+Antenna data at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or
+``ANTENNADIFFAREA`` on any pin), so a chip router or antenna check that
+reads only the abstract sees no gate behind the block's inputs. From run 028's
+final database and the kit's cell LEF, each connected input pin drives one
+gate inside the block (two for ``clk_core``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - gate area behind the pin
+     - inputs
+     - pins
+   * - 0.1092 um2
+     - 132
+     - every other connected input: the AXI4-Lite and sample stream inputs,
+       ``r_ready``, ``rst_cfg_n``, ``scan_en``, ``scan_in[0]``, ``[4]`` and ``[7]``
+   * - 0.3146 um2
+     - 6
+     - ``clk_cfg``, ``scan_in[1]``, ``[2]``, ``[3]``, ``[5]``, ``[6]``
+   * - 0.7254 um2
+     - 1
+     - ``rst_core_n``
+   * - 2.9016 um2
+     - 1
+     - ``clk_core`` (two ``sg13g2_buf_16``)
+
+29 of these inputs already have an ``sg13g2_antennanp`` diode at their
+load, placed by the block's own antenna repair. ``cfg_awaddr[1:0]`` and
+``cfg_araddr[1:0]`` connect to nothing. Each output is driven by an
+``sg13g2_buf_4`` (76 pins), an ``sg13g2_dlygate4sd3_1`` (37) or a tie cell
+(2). A chip wire that joins an input pin through a higher layer than the
+pin's leaves a stub on the block's gate while that layer is etched; at the
+kit's ratio of 200, a 0.1092 um2 gate takes about 22 um2 of metal on one
+layer, the block's own wire to it included. The chip should put a diode
+beside each input pin that it reaches through a higher layer, or check
+antennas on the merged GDS with the kit's deck, which sees the block's
+gates.
 
 Power
 -----
@@ -224,19 +273,101 @@ current entering at exactly these twelve points.
      - (246.64, 40.00), (739.92, 40.00), (1233.20, 40.00)
      - (246.64, 2999.12), (739.92, 2999.12), (1233.20, 2999.12)
 
-Run 027 measured 118.1 mW at the typical corner in the peak window of the
-sustained run, with its 2.0 nF of decap and 442 spare cells in place.
+Run 028, the release run, measured 118.1 mW at the typical corner in the
+peak window of the sustained run, with its 2.0 nF of decap and 442 spare
+cells in place.
 The block's own static drop at that load was 1.17% on VDD and 0.90% on
 VSS, so 1.46% and 1.13% at 1.25 times the load (drop scales with the
 current), against the specification's 2% per rail at 1.25 times. The chip's
 drop in its TopMetal2 straps and bumps adds to these, so the chip has
-0.54% of VDD left for them at 1.25 times the peak. The worst current
-density at 1.25 times the load was 47.3% of the LEF limit, on a VSS Metal1 rail at the mouth of the a2 and a3 pair channel.
+0.54% of VDD and 0.87% of VSS left for them at 1.25 times the peak. The
+worst current density at 1.25 times the load was 47.3% of the LEF limit, on
+a VSS Metal1 rail at the mouth of the a2 and a3 pair channel.
 
 The decap leaks 44.8 uW at typical (Liberty), within the power above.
 It lies first where the block's drop is deepest, then beside the clock
 buffers and along the SRAMs (plan, Decoupling capacitance); the chip's own
 decap around the block is not counted in it.
+
+Fill and density
+----------------
+
+The block's GDS holds no fill shapes. It has its cells (the decap and
+filler cells among them), the 11 SRAMs, the wires and the power grid, and
+sign-off's DRC ran the kit's deck without its density rules. The kit's
+density deck, run on run 028's final GDS with the block read as a chip of
+its own (``klayout -b -r density.drc``, from the kit's KLayout rule decks),
+gives these densities. Each window rule asks for 25% in every 800 um by
+800 um window, at a step of 400 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 26 42
+
+   * - layer
+     - block
+     - kit's global limits
+     - 800 um windows below 25% (lowest)
+   * - Activ
+     - 31.66%
+     - 35% to 55%
+     - 2 (17.97%), both over the SRAM column
+   * - GatPoly
+     - 19.86%
+     - at least 15%
+     - no window rule
+   * - Metal1
+     - 31.48%
+     - 35% to 60%
+     - 1 (23.41%), over the SRAM column
+   * - Metal2
+     - 16.96%
+     - 35% to 60%
+     - 18 (11.39%)
+   * - Metal3
+     - 18.38%
+     - 35% to 60%
+     - 16 (10.44%)
+   * - Metal4
+     - 22.13%
+     - 35% to 60%
+     - 14 (14.34%)
+   * - Metal5
+     - 20.96%
+     - 35% to 60%
+     - 11 (8.33%), lowest over the west logic strip
+   * - TopMetal1
+     - 16.24%
+     - 25% to 70%
+     - no window rule
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+     - the chip's layer over the block
+
+No maximum and no slit rule was broken. The global limits apply to the
+whole chip, and the chip can reach them with fill outside the block. The
+window rules it cannot: the block is 1,480 um wide, so many windows lie
+wholly inside it, and on Metal2 to Metal5 almost every window does not
+reach 25%. The chip's fill must therefore go inside the block's outline:
+
+- Fill the block from the merged GDS, not from the abstract. The LEF blocks
+  Metal1 to TopMetal1 over the whole outline, so a fill step that honours
+  the abstract places nothing inside it.
+- Use floating fill on the kit's filler layers, at the kit's fill rules'
+  spacing from the block's wires, and join no fill to a block net or rail.
+  TopMetal2 over the block is the chip's own (its straps and fill).
+- Time the block again with the fill. The signed-off timing carries no fill,
+  and the block's margin is small: with every wire capacitance of run 028's
+  slow parasitics raised by 5%, func setup at slow falls from +0.063 ns to
+  -0.033 ns (lane 0's phasor loop, ``u_w_mul.re_save[47]``), and by 10% to
+  -0.141 ns. Setup at slow is lost at about 3% of added wire capacitance.
+  Hold at fast gains (+0.050 ns becomes +0.053 and +0.056 ns). This is a
+  sensitivity, not a prediction of the fill's effect, which was not
+  extracted.
+
+Fill in the block, timed with it, is the first open point of release 1.0
+(README, Release 1.0).
 
 Clocks
 ------
@@ -268,7 +399,7 @@ clock tree to the block's insertion delay.
      - 1.445 (1.420 to 1.485)
      - 156
 
-The figures are from ``make clock-report`` on run 027's extracted
+The figures are from ``make clock-report`` on run 028's extracted
 parasitics: the SRAM clock pins lead the mean register arrival by 0.412 to
 0.475 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.168 to
 0.222 ns at fast. The ``clk_core`` registers include the 34 spare flops.
@@ -284,7 +415,7 @@ Ports).
 
 Scan shifts at 25 MHz with ``scan_en`` high, which opens every clock gate
 and disables every SRAM. Chains 0 to 6 hold 861 or 862 ``clk_core``
-flops each (run 027), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
+flops each (run 028), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
 must pulse both clocks during shift. In functional mode ``scan_en`` must be
 held at 0. The SRAMs' BIST ports are tied off inside the block.
 
@@ -340,9 +471,10 @@ then.
 Limits of the hand-off
 ----------------------
 
-- Sign-off's DRC runs the kit's deck without the density rules. Metal and
-  Activ fill for density is left to the chip's fill step.
-- The block is signed off (run 027, SIGNOFF PASS) with small timing
+- Sign-off's DRC runs the kit's deck without the density rules. The block
+  holds no fill and lies under the kit's window density on Metal2 to Metal5,
+  so the chip fills inside it and times it again (Fill and density).
+- The block is signed off (run 028, SIGNOFF PASS) with small timing
   margins: setup +0.063 ns at slow and hold +0.050 ns at fast. Chip-level derates or clock arrival
   beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
 - The models' setup and hold arcs are scalar, taken at zero input slew.
@@ -358,3 +490,36 @@ Limits of the hand-off
 - The comparison with flat timing covers the func mode only. The shift mode
   has no Liberty view, and chip-level timing with the models has not been
   compared against flat timing of a chip.
+
+Not checked
+-----------
+
+These were not run on release 1.0, and nothing in this note stands for
+them:
+
+- Timing with fill. The block carries none, and the effect of the chip's
+  fill was not extracted; only the sensitivity to a uniform rise in wire
+  capacitance was measured (Fill and density).
+- Crosstalk. Sign-off times the block on extracted parasitics, with no
+  crosstalk delay or noise analysis.
+- Electromigration on signal and clock wires. ``make current-density``
+  holds the power grid's rails, straps and vias to their limit; signal and
+  clock wires were not checked against theirs.
+- Dynamic drop. Sign-off's drop is static; the decap's effect on the drop
+  after each clock edge was not simulated.
+- Antennas across the block's edge at chip level. The abstract has no
+  antenna figures (Antenna data at the pins).
+- Device-level LVS. Sign-off's ``lvs`` extracts the GDS and checks that every
+  pin and port lies on the net that the database gives it; the GDS was not
+  compared device by device with a netlist by the kit's LVS deck.
+- The netlist against the RTL in full: 12 of 21,877 compare points rest on
+  20,000 random cycles, not on a proof.
+- Manufacturing test beyond the scan flush. No ATPG was run and there is no
+  stuck-at coverage figure; the SRAMs' BIST ports are tied off, so the
+  memories have no built-in test.
+- Chip-level timing with the models against flat timing of a chip, the
+  shift mode's timing through a view (it has none), and input slews other
+  than zero at the models' check arcs beyond the one measurement in run 026.
+- A metal-only ECO with the spare cells.
+- Power at the slow and fast corners: sign-off's power is at the typical
+  corner.

@@ -264,6 +264,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 0
      - 0
      - 4.26
+   * - 028
+     - release 1.0: ``make signoff`` from a clean checkout, then ``signoff run --release --record`` and ``make views`` (SIGNOFF PASS twice; every own check and the views check passed)
+     - f5bb0e0
+     - +0.063
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -291,4 +300,7 @@ removed after every setup repair, ``make signoff`` from a clean checkout; then o
 buffers downsized in the pin ECO stage, from run 022's stages, and SRAM output buffers left at their size), runs 025 and 026 (one record: SRAM clock
 leads retuned on extracted wires and pin ECO passes until nothing is open; ``make signoff`` from a clean
 checkout ends in SIGNOFF PASS), run 027 (spare cells, decap, SRAM clock leads set by the clock stage, and
-the ECO and final stages made to work around the decap; ``make signoff`` from a clean checkout).
+the ECO and final stages made to work around the decap; ``make signoff`` from a clean checkout), run 028
+(release 1.0 from a clean checkout: ``make signoff``, the release run with ``--record``, the hand-off views;
+the kit's density deck, the setup margin against added wire capacitance, the pins' antenna figures, and the
+cause of run 027's 9 ps).
