@@ -145,7 +145,7 @@ $(BUILD)/11_pin_eco.odb: $(BUILD)/11_pin_eco.sha $(BUILD)/10_eco.spef
 	cp $(BUILD)/$$from.odb $(BUILD)/11_pin_eco.odb.new && mv $(BUILD)/11_pin_eco.odb.new $(BUILD)/11_pin_eco.odb
 
 $(BUILD)/final.sha: $(BUILD)/11_pin_eco.odb FORCE
-	$(call stamp,$@,$< flow/final.tcl flow/write_def.tcl flow/sites_lib.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl $(SETUP) $(CONSTRAINTS))
 
 # The final stage reads the pin ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF).
 $(BUILD)/final.odb: $(BUILD)/final.sha
@@ -280,7 +280,8 @@ ci: ci-function ci-flow ci-early check-floorplan-selftest current-density-selfte
 # The sign-off command first, then the project's own checks on the same design. Every step runs even when
 # an earlier one fails, and the target fails if any of them did.
 SIGNOFF_OUT := build/signoff/tdp_top
-OWN_CHECKS := check-floorplan clock-report scan-flush reset-x current-density antenna-strict
+OWN_CHECKS := check-floorplan clock-report scan-flush reset-x current-density antenna-strict filled-timing \
+  filled-timing-selftest density-windows
 
 .PHONY: signoff power-taps
 signoff: $(BUILD)/final.gds
@@ -294,6 +295,51 @@ signoff: $(BUILD)/final.gds
 # The feed points of signoff/tdp_top.toml, read from the power grid.
 power-taps: $(BUILD)/4_pdn.odb
 	TAPS_DB=$< $(OPENROAD) scripts/power_taps.tcl | grep "^sources\|^die"
+
+# TIMING WITH THE FILL
+# Sign-off's extraction leaves the fill out, so the block is timed again with every fill shape joined to VSS:
+# setup at slow and hold at fast must hold. Setup at slow with every wire capacitance 5% and 10% higher is
+# printed for the chip and not judged.
+FILL_TIMING_CASES := slow:1.00 fast:1.00 slow:1.05 slow:1.10
+
+.PHONY: filled-timing filled-timing-selftest
+filled-timing: $(BUILD)/final.odb
+	rm -rf $(BUILD)/filled_timing
+	mkdir -p $(BUILD)/filled_timing
+	@for case in $(FILL_TIMING_CASES); do \
+	  corner=$${case%:*}; scale=$${case#*:}; folder=$(BUILD)/filled_timing/$${corner}_$${scale}; \
+	  mkdir -p $$folder; cp $< $$folder/final.odb; \
+	  report=$$( [ $$scale = 1.00 ] && echo 0 || echo 1 ); \
+	  TIMING_CORNER=$$corner FILL_CAP_SCALE=$$scale FILL_REPORT_ONLY=$$report TIMING_DB=$$folder/final.odb \
+	    $(OPENROAD) scripts/filled_timing.tcl > $$folder/timing.rpt 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for case in $(FILL_TIMING_CASES); do \
+	  corner=$${case%:*}; scale=$${case#*:}; rpt=$(BUILD)/filled_timing/$${corner}_$${scale}/timing.rpt; \
+	  grep -h "^filled\|^FILL TIMING" $$rpt || { tail -5 $$rpt; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail on the same block with every wire capacitance 60% higher.
+filled-timing-selftest: $(BUILD)/final.odb
+	rm -rf $(BUILD)/selftest/filled_timing
+	mkdir -p $(BUILD)/selftest/filled_timing
+	cp $< $(BUILD)/selftest/filled_timing/final.odb
+	if TIMING_CORNER=slow FILL_CAP_SCALE=1.6 TIMING_DB=$(BUILD)/selftest/filled_timing/final.odb \
+	    $(OPENROAD) scripts/filled_timing.tcl > $(BUILD)/selftest/filled_timing/timing.rpt 2>&1; then \
+	  echo "filled_timing passed a block with 60% more wire capacitance"; exit 1; \
+	fi
+	grep "FILL TIMING FAIL" $(BUILD)/selftest/filled_timing/timing.rpt
+
+# DENSITY WINDOWS
+# Global density and the lowest and highest 800 um window of each layer on the final GDS, fill included. The
+# kit's deck lists only the windows that break a rule.
+.PHONY: density-windows
+density-windows: $(BUILD)/final.gds
+	klayout -b -r scripts/density_windows.py -rd gds=$< > $(BUILD)/density_windows.rpt 2>&1 \
+	  || (tail -5 $(BUILD)/density_windows.rpt; exit 1)
+	grep -v "^  window" $(BUILD)/density_windows.rpt
 
 # STRICT ANTENNA CHECK
 # The kit's antenna deck, read so that a diode protects a gate only from the layer that joins it on
@@ -339,15 +385,20 @@ VIEW_REPORTS := $(VIEWS)/tdp_top.odb $(VIEWS)/ir_drop.VDD.txt $(VIEWS)/ir_drop.V
 views: $(VIEWS)/check.log $(VIEWS)/timing.log $(VIEW_REPORTS)
 
 $(BUILD)/views.sha: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
-	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc)
+	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/views_antenna.py constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc)
 
 $(VIEWS)/tdp_top.gds: $(BUILD)/views.sha
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
+# The abstract gets the gate and diffusion areas on each signal pin's net from the kit's cell and SRAM LEFs.
 $(VIEWS)/tdp_top.lef $(VIEWS)/tdp_top.v $(VIEWS)/tdp_top_pg.v &: $(BUILD)/views.sha
 	mkdir -p $(VIEWS)
 	VIEW=abstract $(VIEWS_SESSION) > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
+	python3 flow/views_antenna.py $(VIEWS)/tdp_top.lef.raw $(VIEWS)/pin_connections.txt \
+	  $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef $(VIEWS)/tdp_top.lef >> $(VIEWS)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS)/abstract.log; exit 1)
+	rm $(VIEWS)/tdp_top.lef.raw
 
 $(VIEWS)/tdp_top_%.lib $(VIEWS)/tdp_top_%.spef: $(BUILD)/views.sha
 	mkdir -p $(VIEWS)
@@ -388,6 +439,8 @@ $(VIEWS)/check.log: $(VIEW_FILES) flow/views_check.tcl flow/views_gds.py
 	VIEWS_DIR=$(VIEWS) VIEWS_CHECK=lef $(OPENROAD) flow/views_check.tcl >> $@.new 2>&1 || (cat $@.new; exit 1)
 	VIEWS_DB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) VIEWS_CHECK=pins $(OPENROAD) flow/views_check.tcl >> $@.new 2>&1 \
 	  || (cat $@.new; exit 1)
+	VIEWS_DB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS) VIEWS_CHECK=antenna $(OPENROAD) flow/views_check.tcl >> $@.new 2>&1 \
+	  || (cat $@.new; exit 1)
 	klayout -b -r flow/views_gds.py -rd gds=$(VIEWS)/tdp_top.gds -rd lef=$(VIEWS)/tdp_top.lef >> $@.new 2>&1 \
 	  || (cat $@.new; exit 1)
 	mv $@.new $@
@@ -415,8 +468,8 @@ $(VIEWS)/timing.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_$(corner).
 	grep "within tolerance" $@
 
 # The checks must fail on a fast model that holds the slow timing, on an abstract without its VDD pin, on a
-# clock-to-output arc 0.2 ns late or without a flat figure, on a pin one Metal3 track (0.42 um) off, and on
-# an abstract whose name or size differs from the GDS.
+# clock-to-output arc 0.2 ns late or without a flat figure, on a pin one Metal3 track (0.42 um) off, on a gate
+# area 0.1 um2 too large, and on an abstract whose name or size differs from the GDS.
 views-selftest: $(VIEW_FILES) $(VIEWS)/timing_slow.flat
 	rm -rf $(VIEWS)/selftest
 	mkdir -p $(VIEWS)/selftest
@@ -463,6 +516,15 @@ views-selftest: $(VIEW_FILES) $(VIEWS)/timing_slow.flat
 	  echo "views_check passed a pin one track off"; exit 1; \
 	fi
 	grep "pin differs: r_valid" $(VIEWS)/selftest/pins.log
+	mkdir -p $(VIEWS)/selftest/antenna
+	awk '/^  PIN scan_en$$/ {pin = 1} /^  END scan_en$$/ {pin = 0} pin && /ANTENNAGATEAREA/ {$$2 += 0.1} {print}' \
+	  $(VIEWS)/tdp_top.lef > $(VIEWS)/selftest/antenna/tdp_top.lef
+	! cmp -s $(VIEWS)/tdp_top.lef $(VIEWS)/selftest/antenna/tdp_top.lef
+	if VIEWS_DB=$(BUILD)/final.odb VIEWS_DIR=$(VIEWS)/selftest/antenna VIEWS_CHECK=antenna $(OPENROAD) \
+	    flow/views_check.tcl > $(VIEWS)/selftest/antenna.log 2>&1; then \
+	  echo "views_check passed a gate area 0.1 um2 too large"; exit 1; \
+	fi
+	grep "ANTENNA scan_en: ANTENNAGATEAREA" $(VIEWS)/selftest/antenna.log
 	sed 's/^MACRO tdp_top$$/MACRO tdp_top_renamed/' $(VIEWS)/tdp_top.lef > $(VIEWS)/selftest/renamed.lef
 	if klayout -b -r flow/views_gds.py -rd gds=$(VIEWS)/tdp_top.gds -rd lef=$(VIEWS)/selftest/renamed.lef \
 	    > $(VIEWS)/selftest/gds_name.log 2>&1; then \

@@ -24,7 +24,8 @@ the final database, after ``make signoff``.
    * - ``tdp_top.odb``
      - routed OpenROAD database
    * - ``tdp_top.lef``
-     - abstract, every used layer blocked over the block
+     - abstract, every used layer blocked over the block, with the gate and
+       diffusion areas on each signal pin
    * - ``tdp_top.v``, ``tdp_top_pg.v``
      - netlist without physical-only cells, and with supplies and all cells
    * - ``tdp_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -212,17 +213,27 @@ so chip routing crosses it on TopMetal2 only.
 Antenna data at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or
-``ANTENNADIFFAREA`` on any pin), so a chip router or antenna check that
-reads only the abstract sees no gate behind the block's inputs. From run 028's
-final database and the kit's cell LEF, each connected input pin drives one
-gate inside the block (two for ``clk_core``):
+Each signal pin of the abstract carries the antenna figures of its net
+inside the block, so a chip router or antenna check that reads only the LEF
+sees the gates and diffusion behind the pin. ``ANTENNAGATEAREA`` is the sum
+of the gate areas of the cell pins on the net, and ``ANTENNADIFFAREA`` the
+sum of their diffusion areas: the driver on an output, and the
+``sg13g2_antennanp`` diodes on an input that has them. Both are summed from
+the final database's nets and the kit's cell and SRAM LEFs in ``libs.ref``
+each time the abstract is written. A kit pin that gives its area on more
+than one layer counts once, at its largest figure. No block pin's net
+reaches an SRAM. The views check sums the figures again from the database
+and fails on a difference over 1e-4 um2, on a missing figure and on a
+figure on a pin whose net has none.
+
+Written from run 028's final database, the abstract gives these gate
+areas, each input driving one gate inside the block (two for ``clk_core``):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 18 52
 
-   * - gate area behind the pin
+   * - ``ANTENNAGATEAREA``
      - inputs
      - pins
    * - 0.1092 um2
@@ -239,17 +250,22 @@ gate inside the block (two for ``clk_core``):
      - 1
      - ``clk_core`` (two ``sg13g2_buf_16``)
 
-29 of these inputs already have an ``sg13g2_antennanp`` diode at their
-load, placed by the block's own antenna repair. ``cfg_awaddr[1:0]`` and
-``cfg_araddr[1:0]`` connect to nothing. Each output is driven by an
-``sg13g2_buf_4`` (76 pins), an ``sg13g2_dlygate4sd3_1`` (37) or a tie cell
-(2). A chip wire that joins an input pin through a higher layer than the
-pin's leaves a stub on the block's gate while that layer is etched; at the
-kit's ratio of 200, a 0.1092 um2 gate takes about 22 um2 of metal on one
-layer, the block's own wire to it included. The chip should put a diode
-beside each input pin that it reaches through a higher layer, or check
-antennas on the merged GDS with the kit's deck, which sees the block's
-gates.
+29 inputs have a diode at their load, placed by the block's own antenna
+repair, and carry ``ANTENNADIFFAREA`` 2.0154 um2, or 4.0308 um2 for the two
+diodes on ``cfg_wdata[2]``, ``[7]`` and ``[8]``. The other 111 connected
+inputs have no diffusion on their net. ``cfg_awaddr[1:0]`` and
+``cfg_araddr[1:0]`` connect to nothing and carry no figure. Every output
+carries its driver's diffusion: 1.4136 um2 from an ``sg13g2_buf_4`` (76
+pins), 0.6772 um2 from an ``sg13g2_dlygate4sd3_1`` (37) and 0.2992 um2 from
+a tie cell (``cfg_bresp[0]``, ``cfg_rresp[0]``). No output has a gate on its
+net.
+
+The abstract gives no ``ANTENNAPARTIALMETALAREA``, so a check on the
+abstract leaves out the block's own wire to each gate. At the kit's ratio of
+200, a 0.1092 um2 gate takes about 22 um2 of metal on one layer, that wire
+included. The chip should put a diode beside each input pin without one
+that it reaches through a higher layer than the pin's, or check antennas on
+the merged GDS with the kit's deck, which sees the block's wires and gates.
 
 Power
 -----
@@ -507,8 +523,9 @@ them:
   clock wires were not checked against theirs.
 - Dynamic drop. Sign-off's drop is static; the decap's effect on the drop
   after each clock edge was not simulated.
-- Antennas across the block's edge at chip level. The abstract has no
-  antenna figures (Antenna data at the pins).
+- Antennas across the block's edge at chip level. The abstract gives the
+  gate and diffusion areas on each pin but not the block's own metal
+  (Antenna data at the pins).
 - Device-level LVS. Sign-off's ``lvs`` extracts the GDS and checks that every
   pin and port lies on the net that the database gives it; the GDS was not
   compared device by device with a netlist by the kit's LVS deck.

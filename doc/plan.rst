@@ -434,6 +434,88 @@ flops are not, because the tree builder stops on a ``dont_touch`` register.
 The spares are created after global placement and scan stitching, so they
 are on no chain.
 
+Fill
+----
+
+The block is handed over filled, so that the chip fills only outside its
+outline. Floating metal fill covers Metal1 to Metal5 and TopMetal1 and is
+written into the final database as fill shapes (``flow/fill.tcl``, in the
+final stage), so that the DEF, the GDS and sign-off's routing trace carry it.
+TopMetal2 belongs to the chip and gets none.
+
+The shapes are the flow platform's fill shapes (2 x 5 um on the vertical
+layers, 5 x 2 um on the horizontal ones, 10 x 5 um on TopMetal1). In the
+logic these find almost no room between the wires, so shapes of 5 x 1, 2 x 1
+and 1 x 1 um along each layer's direction are added, down to the kit's 1 um
+minimum width of fill. Fill shapes stand 0.6 um apart (the kit's minimum is
+0.42 um) and keep the kit's 0.42 um of fill spacing from the block's edge,
+and TopMetal1 fill keeps 3 um, so that the chip's metal may meet the outline.
+
+The spacing of fill to other metal bounds the coupling that fill adds to the
+signal wires, so each layer keeps the widest spacing at which its emptiest
+800 um window still reaches 27%, two points over the kit's 25% minimum to
+allow for the changes of layout between runs. The spacings of 0.5, 0.6, 0.8,
+1.0, 1.5, 2.0 and 3.0 um were filled on run 028's database and each window
+measured as the unfilled GDS's density plus the fill that falls in it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - layer
+     - unfilled lowest window
+     - spacing to metal (um)
+     - lowest window with fill
+     - next wider spacing
+   * - Metal1
+     - 23.41%
+     - 3.0
+     - 30.89%
+     - (widest measured)
+   * - Metal2
+     - 13.15%
+     - 0.6
+     - 27.04%
+     - 0.8: 23.96%
+   * - Metal3
+     - 13.46%
+     - 0.6
+     - 29.52%
+     - 0.8: 25.91%
+   * - Metal4
+     - 18.51%
+     - 1.0
+     - 27.10%
+     - 1.5: 24.91%
+   * - Metal5
+     - 8.33%
+     - 2.0
+     - 28.98%
+     - 3.0: 23.42%
+   * - TopMetal1
+     - 4.00%
+     - 4.9
+     - 42.56%
+     - the platform's spacing
+
+Metal2 and Metal3 carry most of the logic's routing, so their fill comes
+within 0.6 um of the wires, a little over one routing track. Metal4
+and Metal5 run over the SRAMs, whose own layout reaches Metal4, so fill on
+Metal5 covers the SRAM column as well.
+
+Activ fill goes into the GDS alone, since the database has no Activ layer:
+squares of the kit's fill size of 3.4 um at its 1.6 um spacing, wherever no
+cell or macro stands, 1.1 um (the largest of the kit's spacings of Activ fill
+to contacts, poly, n-well and transistors) from every cell and macro outline
+and from the block's edge. That is the die margin and the open band of the
+SRAM column. GatPoly gets no fill, because its density is 19.9% against the
+kit's global minimum of 15% and no window rule applies to it.
+
+Sign-off's extraction does not read fill shapes, so the block is also timed
+with every fill shape joined to VSS, which bounds the effect of floating
+fill from above (``make filled-timing``, Timing with the fill in the
+integration notes).
+
 Budgets
 -------
 

@@ -338,6 +338,70 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_setup
+
+# PHASOR LOOP CLOCK
+# Each lane's phasor loop runs on a gated clock whose gate the tree hangs on the macro branch, about 0.45 ns
+# ahead of the register tree at slow. The paths into the loop (pulse-0 flag, seed, rate) lose that skew and
+# the paths out of it to the term multiply gain it: in run 028's sign-off at slow, 0.063 ns was left into
+# lane 0's loop and 0.53 ns out of it. Once setup is repaired, buffers at the gate's clock input delay the
+# loop's clock until the worst path in and the worst path out differ by less than 0.15 ns, and setup is
+# repaired again. Before the repair the paths in read up to 0.8 ns worse than those out, and balancing
+# there delayed lane 0's loop by four buffers.
+proc loop_slacks {lane} {
+  set loop {}
+  set others {}
+  foreach register [all_registers -cells] {
+    if {[string match "g_lane\\\[$lane\\\].u_lane.u_phasor_gen.*" [get_full_name $register]]} {
+      lappend loop $register
+    } else {
+      lappend others $register
+    }
+  }
+  if {![llength $loop]} {
+    error "phasor loop of lane $lane: no registers"
+  }
+
+  # A search frees the paths of the one before, so each slack is read at once.
+  set into {}
+  foreach path [find_timing_paths -from [concat $others [all_inputs]] -to $loop -path_delay max -group_path_count 1] {
+    set into [get_property $path slack]
+  }
+  set out_of {}
+  foreach path [find_timing_paths -from $loop -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    if {![string match "g_lane\\\[$lane\\\].u_lane.u_phasor_gen.*" [get_full_name [get_property $path endpoint]]]} {
+      set out_of [get_property $path slack]
+      break
+    }
+  }
+  if {$into eq "" || $out_of eq ""} {
+    error "phasor loop of lane $lane: no path in or no path out"
+  }
+  return [list $into $out_of]
+}
+
+foreach lane {0 1} {
+  set gate [get_pins "g_lane\\\[$lane\\\].u_lane.u_phasor_gen.u_clock_gate.u_cg/CLK"]
+  if {[llength $gate] != 1} {
+    error "phasor loop of lane $lane: clock gate not found"
+  }
+  lassign [[sta::sta_to_db_inst [$gate instance]] getLocation] x y
+  lassign [loop_slacks $lane] into out_of
+  set before [format "%.3f ns in, %.3f ns out" $into $out_of]
+  set count 0
+  while {$out_of - $into > 0.15 && $count < 4} {
+    insert_buffer -load_pins $gate -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name phasor_clock_delay_${lane}_$count -net_name phasor_clock_delay_${lane}_$count
+    estimate_parasitics -placement
+    lassign [loop_slacks $lane] into out_of
+    incr count
+  }
+  puts [format "phasor loop clock of lane %d: %d buffers, from %s to %.3f ns in, %.3f ns out" $lane $count \
+    $before $into $out_of]
+}
+estimate_parasitics -placement
+repair_setup
+
 repair_timing -hold -hold_margin 0.06
 detailed_placement
 check_placement -verbose

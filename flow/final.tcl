@@ -40,6 +40,7 @@ check_placement -verbose
 global_connect
 source [file join $flow_dir checks.tcl]
 check_supply_pins
+source [file join $flow_dir fill.tcl]
 
 # NAMES
 # A net named like an instance stops Verilog readers (Yosys refuses the cell), so such a net is renamed.

@@ -130,8 +130,29 @@ proc check_annotation {} {
 # supply pins are the tap squares on the TopMetal1 edge buses.
 if {$view eq "abstract"} {
   read_db $database
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  check_written $views_dir/$design.lef
+  file delete $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef.raw
+  check_written $views_dir/$design.lef.raw
+
+  # PIN CONNECTIONS
+  # Tcl cannot read a master's antenna models in this OpenROAD, so every instance pin on the net of each
+  # signal pin is listed here, and flow/views_antenna.py adds the kit's gate and diffusion areas to the
+  # abstract.
+  set connections [open $views_dir/pin_connections.txt w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {![llength $iterms]} {
+      puts $connections "[$bterm getName] [$bterm getIoType] - -"
+    }
+    foreach iterm $iterms {
+      set master [[$iterm getInst] getMaster]
+      puts $connections "[$bterm getName] [$bterm getIoType] [$master getName] [[$iterm getMTerm] getName]"
+    }
+  }
+  close $connections
+  check_written $views_dir/pin_connections.txt
 
   # Fill, decap and tap cells have no signal pin and stay out of the netlist for timing and simulation.
   set physical_only {}

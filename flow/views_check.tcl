@@ -246,6 +246,130 @@ if {$check eq "liberty"} {
   }
   puts "$design.lef: [dict size $routed] pins, $shapes shapes, as in the database"
 
+# ANTENNA FIGURES AGAINST THE ROUTED DATABASE
+# Each signal pin's gate and diffusion areas are summed again over its net in the database and must equal the
+# abstract's within 1e-4 um2. The kit's LEF text is read here, because odb's antenna models cannot be read
+# from Tcl in this OpenROAD.
+} elseif {$check eq "antenna"} {
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+  proc antenna_figures {file} {
+    if {![file exists $file]} {
+      error "ANTENNA: $file not found"
+    }
+    set figures {}
+    set macro ""
+    set pin ""
+    set number 0
+    set lef [open $file]
+    while {[gets $lef line] >= 0} {
+      incr number
+      if {[regexp {^\s*MACRO (\S+)\s*$} $line -> macro]} {
+      } elseif {$macro ne "" && [regexp {^\s*PIN (\S+)\s*$} $line -> pin]} {
+        dict set figures [list $macro $pin] {GATE {} DIFF {}}
+      } elseif {[regexp {^\s*END (\S+)\s*$} $line -> name]} {
+        if {$name eq $pin} {
+          set pin ""
+        } elseif {$name eq $macro} {
+          set macro ""
+        }
+      } elseif {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\M} $line]} {
+        if {$pin eq ""
+          || ![regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)(?:\s+LAYER\s+\S+)?\s+;\s*$} $line -> kind value]
+          || ![string is double -strict $value]} {
+          close $lef
+          error "ANTENNA: $file:$number: line not understood: [string trim $line]"
+        }
+        set key [list $macro $pin]
+        dict set figures $key $kind [concat [dict get $figures $key $kind] $value]
+      }
+    }
+    close $lef
+    return $figures
+  }
+
+  set cells [antenna_figures $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+  set masters [lsort -unique [lmap key [dict keys $cells] {lindex $key 0}]]
+  read_db $::env(VIEWS_DB)
+  set expected {}
+  set directions {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set sums {GATE 0.0 DIFF 0.0}
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    foreach iterm $iterms {
+      set master [[[$iterm getInst] getMaster] getName]
+      set key [list $master [[$iterm getMTerm] getName]]
+      if {![dict exists $cells $key] && $master ni $masters} {
+        set cells [dict merge $cells [antenna_figures $kit/sg13g2_sram/lef/$master.lef]]
+        lappend masters $master
+      }
+      if {![dict exists $cells $key]} {
+        error "ANTENNA: $key is not in the kit's LEF"
+      }
+      # A kit pin that gives its area on several layers gives the area that a wire on each layer reaches, so
+      # the largest counts.
+      set found 0
+      foreach kind {GATE DIFF} {
+        set values [dict get $cells $key $kind]
+        if {[llength $values]} {
+          dict set sums $kind [expr {[dict get $sums $kind] + [tcl::mathfunc::max {*}$values]}]
+          set found 1
+        }
+      }
+      if {!$found} {
+        error "ANTENNA: $key has neither gate nor diffusion area in the kit's LEF"
+      }
+    }
+    dict set expected [$bterm getName] $sums
+    dict set directions [$bterm getName] [$bterm getIoType]
+  }
+
+  set abstract [antenna_figures $views_dir/$design.lef]
+  set misses 0
+  set counts {}
+  dict for {pin sums} $expected {
+    if {![dict exists $abstract [list $design $pin]]} {
+      puts "ANTENNA $pin: no pin in the abstract"
+      incr misses
+      continue
+    }
+    foreach kind {GATE DIFF} {
+      set database [dict get $sums $kind]
+      set values [dict get $abstract [list $design $pin] $kind]
+      set given [expr {[llength $values] ? [join $values ", "] : "none"}]
+      set wanted [expr {$database > 0 ? [format %.5f $database] : "none"}]
+      if {[llength $values] > 1 || ([llength $values] == 0) != ($database == 0)
+        || ([llength $values] && abs($values - $database) > 1e-4)} {
+        puts "ANTENNA $pin: ANTENNA${kind}AREA $given in the abstract, $wanted from the database"
+        incr misses
+      } elseif {[llength $values]} {
+        dict incr counts "[dict get $directions $pin] $kind [format %.4f $database]"
+      }
+    }
+  }
+  if {$misses} {
+    error "ANTENNA: $design.lef differs from the database in $misses figures"
+  }
+
+  # The abstract is read back, so that a LEF reader is seen to take each gate area as an oxide model.
+  read_lef $views_dir/$design.lef
+  foreach mterm [[[ord::get_db] findMaster $design] getMTerms] {
+    set pin [$mterm getName]
+    if {![dict exists $expected $pin]} continue
+    set gate [expr {[dict get $expected $pin GATE] > 0}]
+    if {[$mterm hasDefaultAntennaModel] != $gate} {
+      error "ANTENNA $pin: the abstract reads back [expr {$gate ? "without" : "with"}] a gate area model"
+    }
+  }
+
+  puts "$design.lef: antenna figures of [dict size $expected] signal pins as in the database"
+  foreach key [lsort -dictionary [dict keys $counts]] {
+    lassign $key direction kind value
+    puts "  [string tolower $direction] ANTENNA${kind}AREA $value um2, pins: [dict get $counts $key]"
+  }
+
 } else {
-  error "VIEWS_CHECK is $check, not liberty, lef or pins"
+  error "VIEWS_CHECK is $check, not liberty, lef, pins or antenna"
 }
