@@ -237,7 +237,29 @@ proc reroute_changes {before name} {
     }
   }
   puts "$name: fill and decap cells removed to make room: [make_room $changed]"
-  detailed_placement
+
+  # A cell that sizing made wider can find no free site while every unchanged cell is locked: in run 030's
+  # ECO stage two pulse buffer data flops in their pair channel failed so (DPL-0036). Such a cell keeps its
+  # old master and the legalization runs again.
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set placement_log [utl::teeStringEnd]
+  if {$failed} {
+    set reverted 0
+    foreach {match inst_name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $placement_log] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![dict exists $before $inst_name]} {
+        error "$name: $inst_name cannot be legalized and is no resized cell: $message"
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $inst_name] 0]]
+      puts "$name: $inst_name cannot be legalized at its new size and keeps [[$inst getMaster] getName]"
+      incr reverted
+    }
+    if {!$reverted} {
+      error "$name: $message"
+    }
+    detailed_placement
+  }
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
