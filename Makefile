@@ -590,9 +590,13 @@ reset-x-selftest:
 	scripts/reset_x.sh --selftest $(NETLIST) $(SIM_BUILD)/reset_x_selftest
 
 # LAYOUT PICTURE
-# runs/tdp_top_routed.png in the README is written by this target from the final GDS.
+# runs/tdp_top_routed.png in the README is written by this target from the final GDS, and so is
+# runs/tdp_top_detail.png, 40 um of logic rows above the open band at the west end of the SRAM column, with
+# the cells, the wires and the fill of Metal1 to Metal3 and Activ.
 picture: $(BUILD)/final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/final.gds -rd picture=runs/tdp_top_routed.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD)/final.gds -rd picture=runs/tdp_top_detail.png \
+	  -rd window=690,1300,730,1340
 
 # IR MAP
 # The worst static drop per tile of each supply net, from the sign-off IR check's node voltages, for the

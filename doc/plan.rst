@@ -451,11 +451,22 @@ minimum width of fill. Fill shapes stand 0.6 um apart (the kit's minimum is
 0.42 um) and keep the kit's 0.42 um of fill spacing from the block's edge,
 and TopMetal1 fill keeps 3 um, so that the chip's metal may meet the outline.
 
-The spacing of fill to other metal bounds the coupling that fill adds to the
-signal wires, so each layer keeps the widest spacing at which its emptiest
-800 um window still reaches 27%, two points over the kit's 25% minimum to
-allow for the changes of layout between runs. The spacings of 0.5, 0.6, 0.8,
-1.0, 1.5, 2.0 and 3.0 um were filled on run 028's database and each window
+The fill next to the wires of the paths with least setup margin costs the
+block most of that margin: with fill at 0.5 to 2 um from every wire and
+joined to ``VSS``, run 028's worst path at slow lost 0.078 ns. So the fill is
+timed. After ``density_fill``, every fill shape within 2 um of a wire of a
+net on a setup path with less than 0.3 ns of slack at slow is taken away
+again, and on the layers above and below within 1 um. The slack comes from
+the last pin ECO pass's extraction at sign-off's slow corner. On run 028's
+database this took away 57,321 of 617,409 fill shapes around 1,326
+nets, and the worst path with the fill on ``VSS`` read +0.051 ns against
++0.063 ns without fill.
+
+The spacing of fill to every other wire bounds the coupling that the rest of
+the fill adds. Each layer keeps the widest spacing at which its emptiest
+800 um window still reaches 26%, one point over the kit's 25% minimum to
+allow for the changes of layout between runs, after the timed fill has been
+taken away. The spacings were filled on run 028's database and each window
 measured as the unfilled GDS's density plus the fill that falls in it:
 
 .. list-table::
@@ -465,41 +476,41 @@ measured as the unfilled GDS's density plus the fill that falls in it:
    * - layer
      - unfilled lowest window
      - spacing to metal (um)
-     - lowest window with fill
+     - lowest window, timed fill
      - next wider spacing
    * - Metal1
      - 23.41%
      - 3.0
-     - 30.89%
+     - 30.88%
      - (widest measured)
    * - Metal2
      - 13.15%
-     - 0.6
-     - 27.04%
-     - 0.8: 23.96%
+     - 0.5
+     - 26.31%
+     - 0.6: 24.80%
    * - Metal3
      - 13.46%
-     - 0.6
-     - 29.52%
-     - 0.8: 25.91%
+     - 0.5
+     - 26.86%
+     - 0.6: 25.68%
    * - Metal4
      - 18.51%
-     - 1.0
-     - 27.10%
-     - 1.5: 24.91%
+     - 0.8
+     - 27.11%
+     - 1.0: 25.87%
    * - Metal5
      - 8.33%
      - 2.0
-     - 28.98%
-     - 3.0: 23.42%
+     - 26.40%
+     - 3.0: 23.42% before the timed fill
    * - TopMetal1
      - 4.00%
      - 4.9
-     - 42.56%
+     - 40.38%
      - the platform's spacing
 
 Metal2 and Metal3 carry most of the logic's routing, so their fill comes
-within 0.6 um of the wires, a little over one routing track. Metal4
+within 0.5 um of the wires that have margin, about one routing track. Metal4
 and Metal5 run over the SRAMs, whose own layout reaches Metal4, so fill on
 Metal5 covers the SRAM column as well.
 
