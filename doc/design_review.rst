@@ -332,19 +332,63 @@ Project findings
        check that reads only the LEF sees no gate behind an input pin. 111 of
        the 140 connected inputs have no diode at their load.
      - medium
-     - Open in release 1.0. The integration notes give the gate area behind
-       each input and ask for a diode or a check on the merged GDS.
-     - read from run 028's final database and the kit's cell LEF
-       (doc/integration.rst, Antenna data at the pins); not checked by any
-       target
+     - Release 1.1: the abstract carries ``ANTENNAGATEAREA`` and
+       ``ANTENNADIFFAREA`` on each signal pin, summed from the final
+       database and the kit's cell and SRAM LEFs.
+     - the views check holds every figure to the database; ``make
+       views-selftest`` fails a gate area 0.1 um2 too large; run 030
    * - 26
      - The block holds no fill and lies under the kit's 25% window density on
        Metal2 to Metal5 (down to 8.33% on Metal5), so the chip must fill
        inside it. That fill is untimed: with every wire capacitance 5%
        higher, func setup at slow falls from +0.063 to -0.033 ns.
      - high
-     - Open in release 1.0. The integration notes say how the chip fills and
-       that it must time the block again; timed fill inside the block is the
-       first item for the next release.
-     - the kit's density deck on run 028's final GDS and the capacitance
-       sensitivity in ``runs/028-release-1.0.rst``
+     - Release 1.1: the final stage fills Metal1 to Metal5 and TopMetal1, and
+       the GDS gets Activ fill (plan, Fill).
+     - the kit's density deck and ``make density-windows`` on run 030's
+       final GDS; ``make filled-timing``, run 030
+   * - 27
+     - Sign-off's extraction ignores fill shapes: on run 028's database
+       every net's capacitance was equal with and without fill, so sign-off
+       would time a filled block as unfilled.
+     - high
+     - ``make filled-timing`` joins every fill shape to ``VSS``, extracts
+       and times setup at slow and hold at fast, an upper bound of floating
+       fill; it reads sign-off's figures on a database without fill.
+     - ``make filled-timing`` in ``make signoff``; its self-test fails the
+       block with 60% more wire capacitance; runs 029 and 030
+   * - 28
+     - The phasor loops' flops hang on a gated clock that arrives 0.47 ns
+       ahead of the register tree at slow, so every path into a loop (pulse-0
+       flag, seed, rate) loses that skew: run 028's worst path kept 0.063 ns,
+       and 0.078 ns less with the fill on ``VSS``.
+     - high
+     - The clock stage delays each loop's clock gate with buffers until the
+       worst path in and the worst path out differ by less than 0.15 ns.
+       Four copies of the flag in the RTL were tried and dropped (run 029).
+     - the clock stage's report of each loop; sign-off's setup at slow and
+       ``make filled-timing``, run 030
+   * - 29
+     - The platform's 5 x 2 um fill shapes find no room between the logic's
+       wires: with them alone Metal2 and Metal3 kept windows of 16.7% and
+       17.6%, under the kit's 25%.
+     - medium
+     - Shapes of 5 x 1, 2 x 1 and 1 x 1 um along each layer, and a spacing
+       to other metal per layer (plan, Fill).
+     - the kit's density deck on run 030's final GDS
+   * - 30
+     - KLayout's DEF reader puts the ``FILLS`` section into a cell of its
+       own, which the GDS script cleared as a cell abstract, so the fill
+       never reached the GDS.
+     - medium
+     - The fill cell is flattened into the top cell before the abstracts are
+       cleared, and the script fails when the GDS's fill shapes and the
+       DEF's differ in number.
+     - ``make gds``, runs 029 and 030
+   * - 31
+     - A timing search in OpenROAD frees the paths of the search before it;
+       the clock stage read the slack of an earlier search and crashed
+       (segmentation fault in ``sta::Properties::getProperty``).
+     - low
+     - Each slack is read right after its own search.
+     - the clock stage, runs 029 and 030

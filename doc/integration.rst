@@ -185,16 +185,11 @@ causes in how they were written. Each is now fixed in ``views.tcl``:
   ranges make the early arrival 38 to 71 ps shorter at slow and 21 to 47 ps
   at fast, at the same edge. The early views carry it.
 
-The views that ``make views`` wrote from run 028's database pass the check
+The views that ``make views`` wrote from run 030's database pass the check
 at every corner, 976 arcs a corner. The largest differences are clock to
-output arcs of ``clk_cfg`` outputs: 1.52 ps at slow (``cfg_rdata[4]``),
-1.49 ps at typical (``cfg_bvalid``) and 1.65 ps at fast (``cfg_wready``,
-against a tolerance of 6.65 ps). No arc used more than 24.8% of its
-tolerance, and the setup, hold and insertion arcs agreed within 0.01 ps.
-Run 027's notes gave the worst difference as 0.6 ps; that was the
-difference of the arc with the least margin left (``r_data[25]`` at fast,
-0.55 ps of 3.23 ps), not the largest one. Run 028's views are byte for byte
-run 027's.
+output arcs of ``cfg_rdata[7]``: 1.97 ps at slow, 1.80 ps at typical and
+1.36 ps at fast (against tolerances of 7.8 to 8.4 ps). No arc used more than
+25.4% of its tolerance. In run 028 the largest difference was 1.65 ps.
 
 No corner took another corner's delays. ``timing_CORNER.rpt`` in the views
 folder lists every arc with both figures, and ``timing.log`` the five arcs
@@ -226,7 +221,7 @@ reaches an SRAM. The views check sums the figures again from the database
 and fails on a difference over 1e-4 um2, on a missing figure and on a
 figure on a pin whose net has none.
 
-Written from run 028's final database, the abstract gives these gate
+Written from run 030's final database, the abstract gives these gate
 areas, each input driving one gate inside the block (two for ``clk_core``):
 
 .. list-table::
@@ -237,12 +232,12 @@ areas, each input driving one gate inside the block (two for ``clk_core``):
      - inputs
      - pins
    * - 0.1092 um2
-     - 132
+     - 131
      - every other connected input: the AXI4-Lite and sample stream inputs,
-       ``r_ready``, ``rst_cfg_n``, ``scan_en``, ``scan_in[0]``, ``[4]`` and ``[7]``
+       ``rst_cfg_n``, ``scan_en``, ``scan_in[0]``, ``[1]`` and ``[7]``
    * - 0.3146 um2
-     - 6
-     - ``clk_cfg``, ``scan_in[1]``, ``[2]``, ``[3]``, ``[5]``, ``[6]``
+     - 7
+     - ``clk_cfg``, ``r_ready``, ``scan_in[2]`` to ``[6]``
    * - 0.7254 um2
      - 1
      - ``rst_core_n``
@@ -250,10 +245,10 @@ areas, each input driving one gate inside the block (two for ``clk_core``):
      - 1
      - ``clk_core`` (two ``sg13g2_buf_16``)
 
-29 inputs have a diode at their load, placed by the block's own antenna
+24 inputs have a diode at their load, placed by the block's own antenna
 repair, and carry ``ANTENNADIFFAREA`` 2.0154 um2, or 4.0308 um2 for the two
-diodes on ``cfg_wdata[2]``, ``[7]`` and ``[8]``. The other 111 connected
-inputs have no diffusion on their net. ``cfg_awaddr[1:0]`` and
+diodes on ``cfg_wdata[7]`` and ``[24]`` (29 inputs in run 028). The other
+116 connected inputs have no diffusion on their net. ``cfg_awaddr[1:0]`` and
 ``cfg_araddr[1:0]`` connect to nothing and carry no figure. Every output
 carries its driver's diffusion: 1.4136 um2 from an ``sg13g2_buf_4`` (76
 pins), 0.6772 um2 from an ``sg13g2_dlygate4sd3_1`` (37) and 0.2992 um2 from
@@ -308,82 +303,151 @@ decap around the block is not counted in it.
 Fill and density
 ----------------
 
-The block's GDS holds no fill shapes. It has its cells (the decap and
-filler cells among them), the 11 SRAMs, the wires and the power grid, and
-sign-off's DRC ran the kit's deck without its density rules. The kit's
-density deck, run on run 028's final GDS with the block read as a chip of
-its own (``klayout -b -r density.drc``, from the kit's KLayout rule decks),
-gives these densities. Each window rule asks for 25% in every 800 um by
-800 um window, at a step of 400 um.
+The block is filled. Floating fill covers Metal1 to Metal5 and TopMetal1 on
+the kit's filler layers (datatype 22), it is drawn in the block's top cell,
+and it is part of the final database (``FILLS`` in its DEF), so the routing
+trace, DRC and LVS of sign-off read it. Activ fill squares stand wherever no
+cell or macro does, in the GDS only. TopMetal2 over the block, and its
+fill, are the chip's. The shapes and spacings are derived in the plan
+(Fill); fill keeps 0.42 um (3 um on TopMetal1) from the block's edge, and
+1.1 um for Activ.
+
+The kit's density deck, run on the final GDS of run 030 with the block read
+as a chip of its own, and ``make density-windows`` (every 800 um window at a
+400 um step) give:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 26 42
+   :widths: 14 13 13 13 13 34
 
    * - layer
-     - block
-     - kit's global limits
-     - 800 um windows below 25% (lowest)
+     - before fill (run 028)
+     - with fill (run 030)
+     - lowest window
+     - kit's limits
+     - rules broken
    * - Activ
      - 31.66%
-     - 35% to 55%
-     - 2 (17.97%), both over the SRAM column
+     - 38.70%
+     - 35.13%
+     - 35% to 55% global
+     - none
    * - GatPoly
      - 19.86%
-     - at least 15%
-     - no window rule
+     - 19.86%
+     - 10.81%
+     - at least 15% global
+     - none (no window rule)
    * - Metal1
      - 31.48%
-     - 35% to 60%
-     - 1 (23.41%), over the SRAM column
+     - 35.28%
+     - 30.88%
+     - 35% to 60% global
+     - none
    * - Metal2
      - 16.96%
-     - 35% to 60%
-     - 18 (11.39%)
+     - 34.80%
+     - 26.38%
+     - 35% to 60% global
+     - global 35%, over the block alone
    * - Metal3
      - 18.38%
-     - 35% to 60%
-     - 16 (10.44%)
+     - 35.66%
+     - 26.93%
+     - 35% to 60% global
+     - none
    * - Metal4
      - 22.13%
-     - 35% to 60%
-     - 14 (14.34%)
+     - 38.32%
+     - 26.76%
+     - 35% to 60% global
+     - none
    * - Metal5
      - 20.96%
-     - 35% to 60%
-     - 11 (8.33%), lowest over the west logic strip
+     - 41.57%
+     - 26.67%
+     - 35% to 60% global
+     - none
    * - TopMetal1
      - 16.24%
-     - 25% to 70%
-     - no window rule
+     - 45.80%
+     - 39.47%
+     - 25% to 70% global
+     - none
    * - TopMetal2
      - 0%
-     - 25% to 70%
-     - the chip's layer over the block
+     - 0%
+     - 0%
+     - 25% to 70% global
+     - TM2.c, the chip's layer
 
-No maximum and no slit rule was broken. The global limits apply to the
-whole chip, and the chip can reach them with fill outside the block. The
-window rules it cannot: the block is 1,480 um wide, so many windows lie
-wholly inside it, and on Metal2 to Metal5 almost every window does not
-reach 25%. The chip's fill must therefore go inside the block's outline:
+The window rule asks for 25% in every 800 um window, and every window of the
+block's own layers passes inside the outline. The global figures are over
+the block alone; Metal2's 34.80% is under the kit's global 35%, which the
+chip judges over its whole area. The chip must still judge:
 
-- Fill the block from the merged GDS, not from the abstract. The LEF blocks
-  Metal1 to TopMetal1 over the whole outline, so a fill step that honours
-  the abstract places nothing inside it.
-- Use floating fill on the kit's filler layers, at the kit's fill rules'
-  spacing from the block's wires, and join no fill to a block net or rail.
-  TopMetal2 over the block is the chip's own (its straps and fill).
-- Time the block again with the fill. The signed-off timing carries no fill,
-  and the block's margin is small: with every wire capacitance of run 028's
-  slow parasitics raised by 5%, func setup at slow falls from +0.063 ns to
-  -0.033 ns (lane 0's phasor loop, ``u_w_mul.re_save[47]``), and by 10% to
-  -0.141 ns. Setup at slow is lost at about 3% of added wire capacitance.
-  Hold at fast gains (+0.050 ns becomes +0.053 and +0.056 ns). This is a
-  sensitivity, not a prediction of the fill's effect, which was not
-  extracted.
+- TopMetal2, which the block leaves empty (rule ``TM2.c``, 25% global), and
+  its 800 um windows over the block.
+- The global minimums and maximums over the whole chip, which the block's
+  figures above only contribute to.
+- Windows that straddle the block's edge.
 
-Fill in the block, timed with it, is the first open point of release 1.0
-(README, Release 1.0).
+Sign-off's density rules (``decks.density``) were run once, in a run of
+their own, on run 028's layout with a trial of this fill: the only rule
+broken was ``TM2.c``, TopMetal2's global density (``runs/029-fill-and-
+margin.rst``). They were not run on run 030's GDS. They stay off in
+``signoff/tdp_top.toml``, because TopMetal2 is the chip's. The chip must
+not add fill inside the outline below TopMetal2: the abstract blocks Metal1
+to TopMetal1 over the whole block, so a fill step that honours it places
+none there.
+
+Timing with the fill in
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction does not read fill shapes: on run 028's and run 030's databases every
+net's capacitance was the same with and without fill (``runs/029-fill-and-
+margin.rst``). Sign-off's timing is therefore the block without fill, and
+``make filled-timing`` times it with fill: every fill shape joins ``VSS``,
+which bounds the floating fill from above, and the block is extracted and
+timed with sign-off's constraints and corner scaling. On run 028's database
+without fill it gave sign-off's figures exactly.
+
+The fill keeps 2 um from the wires of the paths with less than 0.3 ns of
+setup slack at slow, and 1 um on the layers above and below (plan, Fill).
+On run 030:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - timing at the block's pins, func mode
+     - worst slack
+     - path
+   * - setup at slow, sign-off (no fill)
+     - +0.070 ns
+     - lane 0's pulse-0 flag into ``u_w_mul.im_save[52]``
+   * - setup at slow, fill on ``VSS``
+     - +0.045 ns
+     - the same flag into ``u_w_mul.im_save[51]``
+   * - setup at slow, fill on ``VSS``, wires +5%
+     - -0.075 ns
+     - ``u_regs.zoom_step[2]`` into ``u_search_ctrl.u_seed_cmul``
+   * - setup at slow, fill on ``VSS``, wires +10%
+     - -0.201 ns
+     -
+   * - hold at fast, sign-off
+     - +0.040 ns
+     - scan hop ``u_bank_b0.data_q[28]`` to ``u_bank_b0.enable_q``
+   * - hold at fast, fill on ``VSS``
+     - +0.038 ns
+     - the same hop
+
+Setup at slow is lost at about 2% more capacitance on every wire, with the
+fill on ``VSS``. Floating fill takes less than this bound.
+
+Hold gains with the added capacitance. The block's setup margin against
+added capacitance, with the fill in, is the figure for the chip's own
+crosstalk and derating budget.
 
 Clocks
 ------
@@ -403,22 +467,25 @@ clock tree to the block's insertion delay.
      - fast, mean (min to max), ns
      - count
    * - ``clk_core`` registers
-     - 2.861 (2.574 to 3.162)
-     - 1.305 (1.172 to 1.541)
+     - 2.871 (2.625 to 3.123)
+     - 1.310 (1.189 to 1.518)
      - 6,066
    * - ``clk_core`` SRAM clock pins
-     - 2.420 (2.386 to 2.449)
-     - 1.107 (1.083 to 1.137)
+     - 2.399 (2.370 to 2.435)
+     - 1.099 (1.066 to 1.122)
      - 11
    * - ``clk_cfg`` registers
-     - 3.035 (3.003 to 3.082)
-     - 1.445 (1.420 to 1.485)
+     - 2.973 (2.960 to 2.981)
+     - 1.411 (1.400 to 1.418)
      - 156
 
-The figures are from ``make clock-report`` on run 028's extracted
-parasitics: the SRAM clock pins lead the mean register arrival by 0.412 to
-0.475 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.168 to
-0.222 ns at fast. The ``clk_core`` registers include the 34 spare flops.
+The figures are from ``make clock-report`` on run 030's extracted
+parasitics: the SRAM clock pins lead the mean register arrival by 0.436 to
+0.501 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.188 to
+0.244 ns at fast. The ``clk_core`` registers include the 34 spare flops.
+The flops of each lane's phasor loop hang behind 3 (lane 0) or 1 (lane 1)
+extra ``sg13g2_buf_8`` at their clock gate, set by the clock stage to
+balance the loop's paths in and out.
 
 Resets and test
 ---------------
@@ -431,7 +498,7 @@ Ports).
 
 Scan shifts at 25 MHz with ``scan_en`` high, which opens every clock gate
 and disables every SRAM. Chains 0 to 6 hold 861 or 862 ``clk_core``
-flops each (run 028), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
+flops each (run 030), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
 must pulse both clocks during shift. In functional mode ``scan_en`` must be
 held at 0. The SRAMs' BIST ports are tied off inside the block.
 
@@ -487,12 +554,14 @@ then.
 Limits of the hand-off
 ----------------------
 
-- Sign-off's DRC runs the kit's deck without the density rules. The block
-  holds no fill and lies under the kit's window density on Metal2 to Metal5,
-  so the chip fills inside it and times it again (Fill and density).
-- The block is signed off (run 028, SIGNOFF PASS) with small timing
-  margins: setup +0.063 ns at slow and hold +0.050 ns at fast. Chip-level derates or clock arrival
-  beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
+- Sign-off's DRC runs the kit's deck without the density rules, which the
+  block meets except on TopMetal2, the chip's layer (Fill and density).
+- Sign-off's timing does not see the fill; the filled timing is the
+  project's own, with the fill on ``VSS`` (Timing with the fill in).
+- The block is signed off (run 030, SIGNOFF PASS) with small timing
+  margins: setup +0.070 ns at slow (+0.045 ns with the fill on ``VSS``) and
+  hold +0.040 ns at fast. Chip-level derates or clock arrival beyond the
+  stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
 - The models' setup and hold arcs are scalar, taken at zero input slew.
   With the specification's ``sg13g2_buf_2`` at every input, flat setup
   is 17 to 92 ps larger at slow and 5 to 26 ps at fast, and hold 15 to 82 ps
@@ -510,12 +579,13 @@ Limits of the hand-off
 Not checked
 -----------
 
-These were not run on release 1.0, and nothing in this note stands for
+These were not run on release 1.1, and nothing in this note stands for
 them:
 
-- Timing with fill. The block carries none, and the effect of the chip's
-  fill was not extracted; only the sensitivity to a uniform rise in wire
-  capacitance was measured (Fill and density).
+- Timing with floating fill. The filled timing joins every fill shape to
+  ``VSS``, an upper bound; fill that floats was not extracted as such.
+- Fill that keeps further from the wires of the paths with least margin
+  (timing-aware fill). Every wire keeps its layer's spacing alike.
 - Crosstalk. Sign-off times the block on extracted parasitics, with no
   crosstalk delay or noise analysis.
 - Electromigration on signal and clock wires. ``make current-density``

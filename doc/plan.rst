@@ -170,6 +170,15 @@ The chip must deliver the ``clk_cfg`` edge 0 to 0.5 ns after the coincident
 ``clk_core`` edge at the block's pins, and the SDC models this as source
 latency in both modes. The two trees are balanced against each other.
 
+Each lane's phasor loop runs on the gated clock of its own clock gate, which
+the tree builder hangs on the branch that also feeds the SRAMs, about
+0.45 ns ahead of the register tree at slow. Paths into the loop (pulse-0
+flag, seed, rate) lose that skew and paths out of it gain it. After the
+first setup repair, the clock stage puts ``sg13g2_buf_8`` buffers ahead of
+each loop's gate until the worst path in and the worst path out differ by
+less than 0.15 ns, then repairs setup again (run 030: 3 buffers in lane 0, 1
+in lane 1).
+
 The divider lies outside the block, so the SDC declares ``clk_cfg`` on its
 port as a clock of its own at exactly twice the ``clk_core`` period, with its
 first edge on a ``clk_core`` edge. Sign-off does not accept a source latency

@@ -273,7 +273,33 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 0
      - 0
      - 4.26
-
+   * - 029 A
+     - global route: four copies of each lane's pulse-0 flag in the RTL, from synthesis (dropped)
+     - d7eab9d and an RTL patch
+     - -0.801
+     - -46.675
+     - -0.051
+     - 0
+     - not run
+     - 4.26
+   * - 029 B
+     - global route: the phasor loops' clock delayed, from run 028's placement
+     - edbba56
+     - -0.818
+     - -7.395
+     - -0.029
+     - 0
+     - not run
+     - 4.26
+   * - 030
+     - release 1.1: ``make signoff`` from an empty build folder (the ECO stage fixed and the timed fill pulled in on the way), ``signoff run --release`` (SIGNOFF PASS), ``--record``, ``make views``
+     - 3956436
+     - +0.070 (+0.045 with the fill on VSS)
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 4.26
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
 the SRAM column, six placements), run 005 (first full pass and sign-off), run 006 (fixes from run 005 and
@@ -303,4 +329,6 @@ checkout ends in SIGNOFF PASS), run 027 (spare cells, decap, SRAM clock leads se
 the ECO and final stages made to work around the decap; ``make signoff`` from a clean checkout), run 028
 (release 1.0 from a clean checkout: ``make signoff``, the release run with ``--record``, the hand-off views;
 the kit's density deck, the setup margin against added wire capacitance, the pins' antenna figures, and the
-cause of run 027's 9 ps).
+cause of run 027's 9 ps), run 029 (trials on run 028: four copies of the pulse-0 flag, the phasor loops'
+clock delayed, the fill's shapes and spacings, and whether sign-off's extraction reads fill), run 030
+(release 1.1: fill, the loops' clock, filled timing and antenna figures in the abstract).

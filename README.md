@@ -9,74 +9,97 @@ peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 56,000 logic cells, 442 spare cells, 2.0 nF of decap and 11 SRAM
 macros.
 
-![tdp_top routed, run 028 (release 1.0)](runs/tdp_top_routed.png)
+![tdp_top routed, run 030 (release 1.1)](runs/tdp_top_routed.png)
+
+![Cells, wires and fill of Metal1 to Metal3 and Activ, 40 um at the west end of the SRAM column's open band, run 030](runs/tdp_top_detail.png)
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 (24,576 at one lane, 8,192 at three, `make lanes`) | `test=sustained`, run 003, 6fc0112; lane counts 8b18bee |
-| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 028, f5bb0e0 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 028, f5bb0e0 |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 028, f5bb0e0 |
-| logic cells | about 31,000 (ceiling 62,000) | 47,662 logic cells in sign-off's count (56,051 instances after synthesis, scan and ties) | sign-off, run 028, f5bb0e0 |
-| utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 028, f5bb0e0 |
-| outline (frozen, locked) | die at most 4,497,412 um2 | 1,479.84 x 3,039.12 um, 4,497,411 um2 | sign-off `goals`, run 028, f5bb0e0 |
-| placed clk_core WNS, slow | no worse than -0.42 ns | -0.266 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 028, f5bb0e0 |
-| SRAM clock lead | 0.3 to 0.6 ns | met: 0.412 to 0.475 ns at slow, extracted, set by the clock stage (pin ECO moved no tap); 0.168 to 0.222 ns at fast; `make clock-report` | run 028, f5bb0e0 |
-| global-route overflow | 0 | 0 on every global route of the route stage; detailed routing clean | run 028, f5bb0e0 |
-| routed timing, both modes, slow and fast | not negative | met: func setup +0.063 ns at slow, +2.048 ns typical, +2.845 ns fast; hold +0.050 ns at fast; shift met | sign-off, run 028, f5bb0e0 |
-| netlist against RTL | proved | passed, but not a full proof: 12 of 21,877 compare points rest on 20,000 random cycles | sign-off, run 028, f5bb0e0 |
-| static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.46%, VSS 1.13%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 028, f5bb0e0 |
-| static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.17% (14.06 mV), VSS 0.90% at 118.1 mW, typical corner (`runs/028-ir-map.txt`) | sign-off, run 028, f5bb0e0 |
-| current density at 1.25 x peak | 70% of the LEF limit | 47.3% worst, a VSS Metal1 rail at the mouth of the a2 and a3 pair channel (`make current-density`) | run 028, f5bb0e0 |
-| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 028, f5bb0e0 |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 028, f5bb0e0 |
-| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 028, f5bb0e0 |
-| SRAM pin limits (Liberty slew and capacitance) | met | met on every SRAM pin | sign-off, run 028, f5bb0e0 |
-| routing, LVS | clean | clean | sign-off, run 028, f5bb0e0 |
-| DRC | clean | clean (the kit's deck; sign-off notes that density was not checked) | sign-off, run 028, f5bb0e0 |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 030, 3956436 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 030, 3956436 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 030, 3956436 |
+| logic cells | about 31,000 (ceiling 62,000) | 47,662 logic cells in sign-off's count (56,051 instances after synthesis, scan and ties) | sign-off, run 030, 3956436 |
+| utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 030, 3956436 |
+| outline (frozen, locked) | die at most 4,497,412 um2 | 1,479.84 x 3,039.12 um, 4,497,411 um2 | sign-off `goals`, run 030, 3956436 |
+| placed clk_core WNS, slow | no worse than -0.42 ns | -0.266 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 030, 3956436 |
+| SRAM clock lead | 0.3 to 0.6 ns | met: 0.436 to 0.501 ns at slow, extracted, set by the clock stage (pin ECO moved no tap); 0.188 to 0.244 ns at fast; `make clock-report` | run 030, 3956436 |
+| global-route overflow | 0 | 0 on every global route of the route stage; detailed routing clean | run 030, 3956436 |
+| routed timing, both modes, slow and fast | not negative | met: func setup +0.070 ns at slow, +2.400 ns typical, +3.016 ns fast; hold +0.040 ns at fast; shift met | sign-off, run 030, 3956436 |
+| netlist against RTL | proved | passed, but not a full proof: 12 of 21,877 compare points rest on 20,000 random cycles | sign-off, run 030, 3956436 |
+| static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.36%, VSS 1.13%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 030, 3956436 |
+| static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.09% (13.04 mV), VSS 0.91% at 118.1 mW, typical corner (`runs/030-ir-map.txt`) | sign-off, run 030, 3956436 |
+| current density at 1.25 x peak | 70% of the LEF limit | 46.1% worst, Metal1 rails of both nets (VSS at y = 899.6 um, x = 676 to 698 um) (`make current-density`) | run 030, 3956436, on the release run's IR result |
+| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 030, 3956436 |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 030, 3956436 |
+| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 030, 3956436 |
+| SRAM pin limits (Liberty slew and capacitance) | met | met on every SRAM pin | sign-off, run 030, 3956436 |
+| routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 030, 3956436 |
+| DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 030, 3956436 |
+| density | the kit's 25% in every 800 um window | every window of Activ and Metal1 to TopMetal1 at 26.38% or more (`make density-windows`); TopMetal2 is the chip's | run 030, 3956436 |
+| timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | +0.045 ns with the fill on `VSS` (`make filled-timing`), missed by 0.018 ns; hold +0.038 ns at fast | run 030, 3956436 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `f5bb0e0`, tagged `v1.0`. Run 028 built it in a clean
-checkout with an empty build folder (record: `runs/028-release-1.0.rst`):
+Release 1.1 is commit `3956436`. It fills the block, times it with the
+fill, wins back the setup margin at its cause, and puts antenna figures into
+the abstract. Run 030 built it (record: `runs/030-release-1.1.rst`):
 
 | step | verdict | time |
 |---|---|---|
-| `make signoff` | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and every own check passed | 3 h 11 min |
-| `signoff run signoff/tdp_top.toml --release` | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the release bars | 23 min |
-| `signoff run signoff/tdp_top.toml --record` | `SIGNOFF PASS tdp_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; it wrote `runs/signoff.csv` | 37 min |
-| `make views`, with the views check | passed: every Liberty arc within its tolerance of flat timing at slow, typical and fast (976 arcs a corner; the largest difference 1.65 ps, a clock-to-output arc with a tolerance of 6.65 ps), 261 abstract pins equal to the database's, GDS outline equal to the abstract's | 7 min |
-| `make views-selftest` | passed | 10 s |
+| `make signoff`, flow | every stage passed, from an empty build folder; the stages before the ECO stage were built at `edbba56` and equal a clean build of `3956436` (their inputs are unchanged; a second clean clone gave byte-equal databases through the pin ECO's third pass) | 2 h 51 min to GDS |
+| `make signoff`, own checks | all passed but current density, which found no IR result after the sign-off step was killed for memory (below); it passed on the release run's IR result | |
+| `signoff run signoff/tdp_top.toml --release` | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the release bars | 45 min |
+| `signoff run signoff/tdp_top.toml --record` | `SIGNOFF PASS tdp_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; it wrote `runs/signoff.csv` | 61 min |
+| `signoff run signoff/tdp_top.toml` (`make signoff`'s step, run again on its own) | 28 checks passed, DRC (with the extra rules) still running when this was written | |
+| `make views`, `make views-selftest` | passed: 976 arcs a corner within tolerance of flat timing (largest difference 1.97 ps, no arc over 25.4% of its tolerance), 261 abstract pins and the antenna figures of 259 signal pins equal to the database's, GDS outline equal to the abstract's; the self-test passed. The IR and current-density reports of the views are from the release run's IR result (`SIGNOFF_DIR=build/signoff/release`) | 7 min 45 s |
 
-The command refuses `--release` and `--record` in one run, so the two ran
-separately on the same databases. `runs/signoff.csv` holds the figures that
-the `--record` run wrote, and the layout picture and `runs/028-ir-map.txt`
-are from run 028.
+Closed in release 1.1:
 
-Closed: every target in the table above, in both modes and at every corner;
-the hand-off views, held to flat timing; 442 spare cells and 2.0 nF of decap.
+- Fill. Metal1 to Metal5 and TopMetal1 carry floating fill in the final
+  database and the GDS, and the GDS carries Activ fill (doc/plan.rst, Fill).
+  Every 800 um window of the block's own layers meets the kit's 25%. Over
+  the block alone the global figures meet the kit's minimums but on Metal2
+  (34.80% against 35%) and TopMetal2, which the chip judges over its whole
+  area (doc/integration.rst, Fill and density).
+- Timing with the fill. Sign-off's extraction leaves fill out, so `make
+  filled-timing` times the block with every fill shape joined to `VSS`, an
+  upper bound: setup +0.045 ns at slow and hold +0.038 ns at fast. The fill
+  keeps 2 um from the wires of the paths under 0.3 ns of slack (timed fill).
+- Setup margin at its cause. The phasor loops' gated clocks arrived 0.47 ns
+  ahead of the register tree, which the paths into the loops lost; the clock
+  stage now delays each loop's clock gate until its paths in and out are
+  balanced (runs 029 and 030). Lane 0's loop now captures 0.23 ns before the
+  flag's launch, but the repairs after the tree lengthened the flag's path,
+  so sign-off's setup at slow rose only from +0.063 to +0.070 ns.
+- Antenna figures. Every signal pin of the abstract carries
+  `ANTENNAGATEAREA` or `ANTENNADIFFAREA`, held to the database by the views
+  check.
 
-Open, none of them a sign-off item, each for the chip to know:
+Open:
 
-- Fill. The block holds no fill and lies under the kit's 25% window density
-  on Metal2 to Metal5, so the chip must fill inside it. That fill is not
-  timed, and setup at slow is lost once it adds about 3% of wire
-  capacitance (doc/integration.rst, Fill and density). Timed fill inside the
-  block is the first item for the next release.
-- The abstract has no antenna figures on its pins; the integration notes
-  give each input's gate area (Antenna data at the pins).
-- Setup keeps +0.063 ns at slow and hold +0.050 ns at fast. The 9 ps lost
-  against run 026 on the same path come from a later clock leaf at its
-  launch flop; the VDD drop's rise from 1.08% to 1.17% is local to the b0
-  and b1 pair channel, and its cause there was not traced (run 028 record).
-- The netlist check rests 12 of 21,877 compare points on random cycles.
-- The drop is static only, and crosstalk and signal-wire electromigration
-  were not analysed (doc/integration.rst, Not checked).
-- The final stage reads the pin ECO's database through DEF, because odb's
-  name lookup looped on it; the fault was not reduced to a test case. The
-  ECO rounds leave 2.012 nF of the planned 2.1 nF of decap.
+- Setup with the fill is +0.045 ns at slow, under release 1.0's +0.063 ns,
+  and hold at fast is +0.040 ns (+0.050 ns in release 1.0). The loops' clock
+  delay won back 0.24 ns of skew, and the repairs after it lengthened the
+  same path's data by 0.19 ns. With every wire 5% higher and the fill on
+  `VSS`, setup at slow reads -0.075 ns (run 030 record).
+- The sign-off run inside `make signoff` was killed by the out-of-memory
+  handler while the release and record runs ran beside it, and was run again
+  on its own. A clean checkout's `make signoff` from start to end was not
+  completed this time.
+- TopMetal2 and its 25% are the chip's, and so are the global density
+  minimums over the whole chip (Metal2 reads 34.80% over the block alone).
+- The netlist check rests 12 of 21,877 compare points on random cycles; the
+  drop is static only; crosstalk and signal-wire electromigration were not
+  analysed; there is no ATPG figure and the SRAM BIST is tied off; the final
+  stage reads the pin ECO's database through DEF (doc/integration.rst, Not
+  checked).
+
+Release 1.0 is commit `f5bb0e0`, built by run 028 from a clean checkout
+(`runs/028-release-1.0.rst`): SIGNOFF PASS with every own check, without
+fill, at setup +0.063 ns (slow) and hold +0.050 ns (fast).
 
 ## Use
 
@@ -91,7 +114,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lanes` | every bench run at one and three lanes, each count built in a folder of its own (`LANES_BUILD`), with the sustained run's cell time |
 | `make lanes-selftest` | reads the RTL in Yosys and Verilator at `LANES` 0 to 4, and fails unless 1 to 3 are taken and 0 and 4 are refused by the range check |
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
-| `make final gds` | clock trees, global and detailed route, fill, the ECO stage, the pin ECO stage, final database and GDS |
+| `make final gds` | clock trees, global and detailed route, fill cells, the ECO stage, the pin ECO stage, final database with its metal fill, and GDS with its Activ fill |
 | `make signoff` | everything above, then `signoff run signoff/tdp_top.toml` and the project's own checks |
 | `make views` | hand-off views after `make signoff`: GDS, routed database, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC per mode, and the IR drop map and current density at 1.25 times the peak load |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, utilization at the start of placement included, and counts the spare cells |
@@ -100,6 +123,9 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make current-density` | holds every rail, strap and via to 70% of the LEF limit at 1.25 times the sign-off currents |
 | `make antenna-strict` | the kit's antenna deck on the final GDS, with a diode counted only from the layer that joins it on (KLayout); lists gates over the rule's 200 and fails over 220 |
 | `make ir-map` | the worst static drop per tile of each supply net, from the sign-off node voltages |
+| `make filled-timing` | setup at slow and hold at fast with every fill shape joined to `VSS`, which sign-off's extraction leaves out; setup at 5% and 10% more wire capacitance as figures |
+| `make density-windows` | global density and the lowest and highest 800 um window of each layer on the final GDS |
+| `make picture` | the layout pictures in `runs/` |
 
 Each own check has a `-selftest` target that must see it fail on a broken
 input. `.ci/run` runs the CI steps on a clean checkout. Stage databases go to
@@ -108,11 +134,12 @@ input. `.ci/run` runs the CI steps on a clean checkout. Stage databases go to
 ## Documents
 
 - `doc/plan.rst`: the specification's plan, with floorplan, clocking, RTL
-  freeze, lane counts, decap and spare cells, and the derived budgets.
+  freeze, lane counts, decap, spare cells and fill, and the derived budgets.
 - `doc/interface.rst`: ports, registers, arithmetic and the outcome where
   requests meet.
 - `doc/integration.rst`: the hand-off views and their check against flat
-  timing, pins, power taps, clock insertion delays, spare cells, test and the
+  timing, pins and their antenna figures, power taps, fill and density,
+  timing with the fill, clock insertion delays, spare cells, test and the
   limits of the hand-off.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
