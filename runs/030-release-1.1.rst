@@ -14,8 +14,11 @@ clean clone, which began empty:
 3. Once the final GDS was written, ``signoff run ... --release`` and
    ``signoff run ... --record`` (the latter from a second clone on the same
    build folder) ran side by side with ``make signoff``'s own sign-off run,
-   4 cores each. After ``make signoff``: ``make views``, ``make
-   views-selftest``, ``make picture`` and ``make ir-map``.
+   4 cores each. After ``make signoff``: ``make picture``, then ``make
+   views`` and ``make views-selftest`` on the release run's IR result, and,
+   once ``make signoff``'s sign-off step had run again on its own, ``make
+   current-density``, ``make views`` (up to date) and ``make
+   views-selftest``.
 
 The stages before the ECO stage read no file that changed between
 ``edbba56`` and ``3956436`` (their stamps hash the same content), so every
@@ -60,7 +63,7 @@ Verdicts
        nothing open
      - 2 h 51 min (stages below)
    * - ``make signoff``, sign-off run
-     - killed by the kernel's out-of-memory handler after 24 checks had
+     - killed by the kernel's out-of-memory handler after 21 checks had
        passed, while the release and record runs ran beside it (three
        sign-off processes of up to 11.7 GB each); run again on its own
        (below)
@@ -68,8 +71,8 @@ Verdicts
    * - ``make signoff``, own checks
      - floorplan, clock report, scan flush, reset-X, strict antenna, filled
        timing and its self-test, density windows: passed. Current density
-       failed, because the killed run had written no IR result; it passed on
-       the release run's IR result and again after the sign-off run below
+       failed, because the killed run had written no IR result; it passed
+       after the sign-off run below
      - 
    * - ``signoff run ... --release``
      - ``SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt,
@@ -80,9 +83,12 @@ Verdicts
        levels, faults, record``; it wrote ``runs/signoff.csv``
      - 61 min, beside two other runs
    * - ``signoff run`` (``make signoff``'s step, again)
-     - 28 checks passed; DRC, with the extra rules that the release run
-       leaves out, still running when this record was written
-     - 
+     - ``SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults``; DRC, with the extra rules that the release run leaves
+       out and with the fill, took 2,608 s. ``make current-density`` then
+       passed on its IR result (46.1%), and ``make views`` found the views up
+       to date
+     - 44 min, alone
    * - ``make views``, ``make views-selftest``
      - passed: 976 arcs a corner within tolerance of flat timing (largest
        difference 1.97 ps, no arc over 25.4% of its tolerance), 261 abstract

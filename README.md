@@ -31,7 +31,7 @@ macros.
 | netlist against RTL | proved | passed, but not a full proof: 12 of 21,877 compare points rest on 20,000 random cycles | sign-off, run 030, 3956436 |
 | static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.36%, VSS 1.13%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 030, 3956436 |
 | static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.09% (13.04 mV), VSS 0.91% at 118.1 mW, typical corner (`runs/030-ir-map.txt`) | sign-off, run 030, 3956436 |
-| current density at 1.25 x peak | 70% of the LEF limit | 46.1% worst, Metal1 rails of both nets (VSS at y = 899.6 um, x = 676 to 698 um) (`make current-density`) | run 030, 3956436, on the release run's IR result |
+| current density at 1.25 x peak | 70% of the LEF limit | 46.1% worst, Metal1 rails of both nets (VSS at y = 899.6 um, x = 676 to 698 um) (`make current-density`) | run 030, 3956436 |
 | antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 030, 3956436 |
 | scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 030, 3956436 |
 | four-state reset simulation | no control output unknown | passed, `make reset-x` | run 030, 3956436 |
@@ -50,10 +50,10 @@ the abstract. Run 030 built it (record: `runs/030-release-1.1.rst`):
 | step | verdict | time |
 |---|---|---|
 | `make signoff`, flow | every stage passed, from an empty build folder; the stages before the ECO stage were built at `edbba56` and equal a clean build of `3956436` (their inputs are unchanged; a second clean clone gave byte-equal databases through the pin ECO's third pass) | 2 h 51 min to GDS |
-| `make signoff`, own checks | all passed but current density, which found no IR result after the sign-off step was killed for memory (below); it passed on the release run's IR result | |
+| `make signoff`, own checks | all passed but current density, which found no IR result after the sign-off step was killed for memory (below); it passed once that step had run again | |
 | `signoff run signoff/tdp_top.toml --release` | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the release bars | 45 min |
 | `signoff run signoff/tdp_top.toml --record` | `SIGNOFF PASS tdp_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`; it wrote `runs/signoff.csv` | 61 min |
-| `signoff run signoff/tdp_top.toml` (`make signoff`'s step, run again on its own) | 28 checks passed, DRC (with the extra rules) still running when this was written | |
+| `signoff run signoff/tdp_top.toml` (`make signoff`'s step, run again on its own) | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`; DRC with the extra rules and the fill took 2,608 s; `make current-density` then passed on its IR result | 44 min |
 | `make views`, `make views-selftest` | passed: 976 arcs a corner within tolerance of flat timing (largest difference 1.97 ps, no arc over 25.4% of its tolerance), 261 abstract pins and the antenna figures of 259 signal pins equal to the database's, GDS outline equal to the abstract's; the self-test passed. The IR and current-density reports of the views are from the release run's IR result (`SIGNOFF_DIR=build/signoff/release`) | 7 min 45 s |
 
 Closed in release 1.1:
@@ -86,9 +86,9 @@ Open:
   same path's data by 0.19 ns. With every wire 5% higher and the fill on
   `VSS`, setup at slow reads -0.075 ns (run 030 record).
 - The sign-off run inside `make signoff` was killed by the out-of-memory
-  handler while the release and record runs ran beside it, and was run again
-  on its own. A clean checkout's `make signoff` from start to end was not
-  completed this time.
+  handler while the release and record runs ran beside it, and passed when
+  run again on its own. A clean checkout's `make signoff` in one go, without
+  that rerun and the fixes pulled in on the way, was not completed.
 - TopMetal2 and its 25% are the chip's, and so are the global density
   minimums over the whole chip (Metal2 reads 34.80% over the block alone).
 - The netlist check rests 12 of 21,877 compare points on random cycles; the
