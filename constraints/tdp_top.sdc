@@ -35,11 +35,12 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # MODE
-# scan_en selects the scan path of every register and the test enable of every clock gate.
+# scan_en selects the scan path of every register and the test enable of every clock gate, and gates the
+# A_MEN of every SRAM. It is 0 in func. In shift it is left free, so that this mode times scan shift
+# (scan_en high) and capture (scan_en low) at the test clock, and scan_en's own paths for setup and hold
+# against its input budget: it changes between the last shift edge and the capture edge.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 source /opt/signoff/sdc.tcl

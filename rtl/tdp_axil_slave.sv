@@ -81,10 +81,13 @@ module tdp_axil_slave (
   assign write_busy = write_req | write_ack | cfg_bvalid;
   assign read_busy  = read_req | read_ack | cfg_rvalid;
 
-  // A ready was raised from valids sampled two edges earlier, which the
-  // master must still hold, so the transfer is certain at this edge.
-  assign write_take = cfg_awready;
-  assign read_take  = cfg_arready;
+  // An access is passed on only at an edge where its handshake takes place:
+  // ready and valid both high, with address and data together for a write.
+  // The valids are the live inputs, since a master in reset drives them low
+  // after the readies rose, and the reset pin itself stops the take at the
+  // first edge that samples it, before the registered reset has risen.
+  assign write_take = cfg_awready & cfg_awvalid & cfg_wvalid & rst_pin_n;
+  assign read_take  = cfg_arready & cfg_arvalid & rst_pin_n;
   assign write_done = write_req & write_ack;
   assign read_done  = read_req & read_ack;
 
@@ -158,12 +161,16 @@ module tdp_axil_slave (
     end
   end
 
+  // Responses are OKAY or SLVERR only, so bit 0 of each is a constant 0.
+  assign cfg_bresp[0] = 1'b0;
+  assign cfg_rresp[0] = 1'b0;
+
   always_ff @(posedge clk) begin
     if (write_done) begin
-      cfg_bresp <= {write_error, 1'b0};
+      cfg_bresp[1] <= write_error;
     end
     if (read_done) begin
-      cfg_rresp <= {read_error, 1'b0};
+      cfg_rresp[1] <= read_error;
       cfg_rdata <= read_data;
     end
   end
