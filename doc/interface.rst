@@ -222,7 +222,9 @@ cell is detected when both hold::
 
 Reports leave in increasing cell order, one beat per detected cell. The window
 parity is bit 0 of the count of windows searched since ``rst_core_n``; the
-first window is 0. A stop and restart does not reset it.
+first window is 0. A stop and restart does not reset it. Because a window
+without detections sends no beat, the parity does not separate the reports of
+the windows on either side of it.
 
 Operation
 ---------
@@ -239,12 +241,13 @@ ends. A full window is searched as soon as the lanes are free.
 
 Writing ``CTRL.RUN = 0`` stops the engine by draining it. The ingest keeps
 accepting beats until the window it has begun is complete, and then takes no
-new window (``s_ready`` low). Every window already received is searched and
-reported. Then ``STATUS.BUSY`` falls and the engine is idle. If ``RUN`` is set
-again during the drain, the engine simply continues, and window alignment is
-kept because no window is ever cut short. Only ``rst_core_n`` abandons a window
-in progress; a hub that stops sending in mid-window leaves the engine draining
-until then.
+new window (``s_ready`` low). No window begins after the response to the
+write of ``RUN = 0`` until ``RUN`` is set again. Every window already received
+is searched and reported. Then ``STATUS.BUSY`` falls and the engine is idle. If
+``RUN`` is set again during the drain, the engine simply continues, and window
+alignment is kept because no window is ever cut short. Only ``rst_core_n``
+abandons a window in progress; a hub that stops sending in mid-window leaves
+the engine draining until then.
 
 Cell time
 ^^^^^^^^^
@@ -252,11 +255,12 @@ Cell time
 ``LANES`` is a parameter of ``tdp_top`` from 1 to 3, and elaboration stops on
 any other value. Lane ``i`` of ``LANES`` searches rates ``i``, ``i + LANES``
 and so on. With ``R`` active rates a cell takes exactly
-``1024 ceil(R / LANES)`` cycles of ``clk_core`` while the report stream does
-not stall it: changes of rate pass, bin group and cell cost no cycle. The
-first cell of a full window starts at most 16 cycles after the lanes finish
-the previous window. ``CELL_CYCLES`` shows the cycles of the last completed
-cell.
+``1024 ceil(R / LANES)`` cycles of ``clk_core``, since changes of rate pass,
+bin group and cell cost no cycle. A stalled report stream holds the lanes
+between cells, never within one. The first cell of a full window starts at
+most 16 cycles after the transfer of its last beat or after the lanes finish
+the previous window, whichever is later. ``CELL_CYCLES`` shows the cycles of
+the last completed cell.
 
 Configuration timing
 ^^^^^^^^^^^^^^^^^^^^
@@ -326,7 +330,7 @@ them answers SLVERR and changes nothing.
      - ``ZOOM_STEP``
      - RW idle
      - 0x0C8C7F61
-     - bin step, complex Q1.15 (reset value is exp(j 2 pi / 64))
+     - bin step, complex Q1.15 (reset value is round(32767 exp(j 2 pi / 64)))
    * - 0x018
      - ``CFAR``
      - RW
@@ -344,7 +348,7 @@ them answers SLVERR and changes nothing.
      - RO
      - 0
      - bits 15:0, cycles of the last completed cell, from its first kernel
-       cycle to its last, stalls included, saturating at 65535
+       cycle to its last
    * - 0x024
      - ``CELL_COUNT``
      - RO
@@ -371,6 +375,13 @@ and ``SCALE = 3.0``. ``CLR_STATS`` clears ``CELL_COUNT``, ``WINDOW_COUNT`` and
 ``DETECT_COUNT``. When it meets an increment in the same cycle the counter is
 cleared and that increment is lost.
 
+``CELL_COUNT`` and ``CELL_CYCLES`` change within 2 ``clk_core`` cycles of a
+cell's last kernel cycle, and ``DETECT_COUNT`` within 2 cycles of the transfer
+of a report beat. ``WINDOW_COUNT`` changes within 2 cycles of the end of the
+window's detection pass. That pass ends at most 4,096 cycles after the last
+kernel cycle of the window's search, plus every cycle in which a report beat
+waits for ``r_ready``.
+
 AXI4-Lite slave
 ^^^^^^^^^^^^^^^
 
@@ -385,9 +396,13 @@ When a write and a read are accepted in the same cycle, the write is performed
 first, and the read returns the register after the write (or unchanged, if the
 write was refused). The order in which the two responses appear is free.
 
-The registers live in the ``clk_core`` domain. Each access passes from the
-slave to them and back as a transfer between the two clocks, so an access
-takes a few cycles of ``clk_cfg``.
+The registers live in the ``clk_core`` domain, and each access passes from
+the slave to them and back as a transfer between the two clocks. With its
+valids high (``cfg_awvalid`` and ``cfg_wvalid``, or ``cfg_arvalid``) and no
+response waiting, the slave raises its readies at the second ``clk_cfg`` edge
+that samples them, so the address is taken at the third. ``cfg_bvalid`` rises
+1 ``clk_cfg`` cycle after the handshake of a write, and ``cfg_rvalid`` at most
+3 ``clk_cfg`` cycles after the handshake of a read.
 
 Resets
 ------
@@ -410,10 +425,11 @@ length while its clock runs, and the two may come in any order or overlap.
        reports. ``s_ready`` and ``r_valid`` are low from the first edge that
        samples the reset low, until the engine is started again (``s_ready``)
        or a new report is ready (``r_valid``). A report beat cut off so is
-       not sent. The AXI4-Lite slave accepts no new address while the
-       register file is in reset; an access already passed to the registers
-       completes with SLVERR and no effect, or with its normal result if it
-       was carried out before the reset reached them.
+       not sent. The AXI4-Lite slave takes no new address from the fourth
+       ``clk_core`` edge that samples the reset low until the register file
+       leaves reset. An access that it took before completes with SLVERR and
+       no effect, or with its normal result if it was carried out before the
+       reset reached the registers.
    * - ``rst_cfg_n``
      - 4 cycles of ``clk_cfg``
      - Returns the AXI4-Lite slave to idle. Ready and valid outputs of the
