@@ -1961,6 +1961,77 @@ module tdp_tb;
     report_config(window_config[0], 0, "reset_cfg");
     stop_engine();
     check_counters(64, 1, detects_since_clear);
+
+    // accesses cut before their handshake, with the readies low and then high
+    set_pmr(8'h11);
+    for (int ready = 0; ready <= 1; ready++) begin
+      cut_access(1'b1, ADDR_PMR, 32'h40 + 32'(ready), ready);
+      reg_check(ADDR_PMR);
+      cut_access(1'b1, ADDR_CTRL, 32'h1, ready);
+      reg_check(ADDR_STATUS);
+      reg_check(ADDR_CTRL);
+      cut_access(1'b0, ADDR_ID, 32'h0, ready);
+      reg_check(ADDR_PMR);
+    end
+    check_all_registers();
+    check_counters(64, 1, detects_since_clear);
+  endtask
+
+  // A master reset together with the slave drops its valids as rst_cfg_n
+  // falls (AXI clock and reset rules), so no handshake takes place and the
+  // access must leave no trace. The cut comes one clk_cfg cycle after the
+  // valids rise, while the readies are still low, or just after the readies
+  // rise.
+  task automatic cut_access(bit write, logic [11:0] addr, logic [31:0] data, bit after_ready);
+    int handshakes_before;
+    int responses_before;
+    int waited;
+    while (write_server_taken || read_server_taken) cfg_step();
+    write_server_taken = 1'b1;
+    read_server_taken = 1'b1;
+    handshakes_before = aw_handshakes + ar_handshakes;
+    responses_before = b_transfers + r_transfers;
+
+    // offer
+    if (write) begin
+      cfg_awaddr = addr;
+      cfg_wdata = data;
+      cfg_wstrb = 4'hF;
+      cfg_awvalid = 1'b1;
+      cfg_wvalid = 1'b1;
+    end
+    else begin
+      cfg_araddr = addr;
+      cfg_arvalid = 1'b1;
+    end
+    cfg_step();
+    waited = 0;
+    while (after_ready && !(cfg_awready || cfg_arready) && waited < 20) begin
+      cfg_step();
+      waited++;
+    end
+    check((cfg_awready || cfg_arready) == after_ready,
+          $sformatf("bench: ready %0d when the access to %03h is cut", cfg_awready || cfg_arready, addr));
+
+    // master and slave reset together
+    rst_cfg_n = 1'b0;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    repeat (CFG_RESET_CYCLES) cfg_step();
+    rst_cfg_n = 1'b1;
+    cfg_awaddr = 12'($urandom);
+    cfg_wdata = $urandom;
+    cfg_araddr = 12'($urandom);
+    check(aw_handshakes + ar_handshakes == handshakes_before,
+          $sformatf("bench: handshake on the access to %03h cut by rst_cfg_n", addr));
+    write_server_taken = 1'b0;
+    read_server_taken = 1'b0;
+
+    // no late response
+    repeat (16) cfg_step();
+    check(b_transfers + r_transfers == responses_before,
+          $sformatf("%s of %03h cut before its handshake got a response", write ? "write" : "read", addr));
   endtask
 
   // MINIMUM RESETS
