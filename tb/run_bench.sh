@@ -12,6 +12,16 @@ if [ -n "${LANES:-}" ]; then
   lanes_define=(-DTDP_LANES=$LANES)
 fi
 
+# START sets the power-up value of every variable without an initial value:
+# zeros (the default), ones, or random from SEED, as in sign-off's gate runs.
+start_args=()
+case "${START:-zeros}" in
+  zeros) ;;
+  ones) start_args=(+verilator+rand+reset+1) ;;
+  random) start_args=(+verilator+rand+reset+2 +verilator+seed+${SEED:-1}) ;;
+  *) echo "START must be zeros, ones or random"; exit 1 ;;
+esac
+
 # BUILD
 # Optimised as the sign-off builds it, so that the run times compare.
 # The range check of LANES stops the build, although other warnings do not.
@@ -38,7 +48,7 @@ failed=0
 total=0
 for run in "${runs[@]}"; do
   log=$BUILD/logs/$run.log
-  $BUILD/obj/tdp_tb +test=$run +period_ns=8.333 > $log 2>&1
+  $BUILD/obj/tdp_tb "${start_args[@]}" +test=$run +period_ns=8.333 > $log 2>&1
   status=$?
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $log | tail -1)
   total=$(echo "$total + ${seconds:-0}" | bc)

@@ -461,6 +461,8 @@ module tdp_tb;
       if (cfg_reset_prev && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
         fail("AXI4-Lite ready or valid high while rst_cfg_n is low");
       if (cfg_awready !== cfg_wready) fail("cfg_awready and cfg_wready differ");
+      if (cfg_bresp[0] !== 1'b0 || cfg_rresp[0] !== 1'b0)
+        fail($sformatf("bit 0 of a response is not 0: cfg_bresp %b, cfg_rresp %b", cfg_bresp, cfg_rresp));
       if (b_waiting && !cfg_reset_prev && (cfg_bvalid !== 1'b1 || cfg_bresp !== b_waiting_resp))
         fail("write response withdrawn or changed before its transfer");
       if (rd_waiting && !cfg_reset_prev && (cfg_rvalid !== 1'b1 || {cfg_rresp, cfg_rdata} !== rd_waiting_value))

@@ -110,11 +110,13 @@ module reset_x_tb;
 
   // CHECK
   // From the release of the later reset, every control output is sampled before each rising clk_core edge.
-  localparam int CONTROLS = 8;
+  localparam int CONTROLS = 10;
+  localparam int FIRST_ZERO = 7;        // this and the later controls must read 0
   string control_name [CONTROLS] = '{"s_ready", "r_valid", "cfg_awready", "cfg_wready", "cfg_bvalid",
-                                     "cfg_arready", "cfg_rvalid", "scan_out[7:0]"};
-  int    unknown_count [CONTROLS];
-  int    first_unknown [CONTROLS];
+                                     "cfg_arready", "cfg_rvalid", "cfg_bresp[0]", "cfg_rresp[0]",
+                                     "scan_out[7:0]"};
+  int    bad_count [CONTROLS];
+  int    first_bad [CONTROLS];
 
   function automatic logic [7:0] control_value(input int index);
     case (index)
@@ -125,6 +127,8 @@ module reset_x_tb;
       4: return {7'd0, cfg_bvalid};
       5: return {7'd0, cfg_arready};
       6: return {7'd0, cfg_rvalid};
+      7: return {7'd0, cfg_bresp[0]};
+      8: return {7'd0, cfg_rresp[0]};
       default: return scan_out;
     endcase
   endfunction
@@ -143,8 +147,8 @@ module reset_x_tb;
     logic [7:0] value;
     wait (core_released && cfg_released);
     for (int index = 0; index < CONTROLS; index++) begin
-      unknown_count[index] = 0;
-      first_unknown[index] = -1;
+      bad_count[index] = 0;
+      first_bad[index] = -1;
     end
 
     for (int cycle = 0; cycle < check_cycles; cycle++) begin
@@ -152,12 +156,13 @@ module reset_x_tb;
       #(CORE_PERIOD - 0.1);
       for (int index = 0; index < CONTROLS; index++) begin
         value = control_value(index);
-        // scan_out must also read 0, since scan_en gates every chain off in functional mode.
-        if ($isunknown(value) || (index == CONTROLS - 1 && value != 8'd0)) begin
-          if (first_unknown[index] < 0) begin
-            first_unknown[index] = cycle;
+        // Bit 0 of each response must also read 0, since a response is OKAY or SLVERR, and so must
+        // scan_out, since scan_en gates every chain off in functional mode.
+        if ($isunknown(value) || (index >= FIRST_ZERO && value != 8'd0)) begin
+          if (first_bad[index] < 0) begin
+            first_bad[index] = cycle;
           end
-          unknown_count[index]++;
+          bad_count[index]++;
         end
       end
     end
@@ -165,13 +170,13 @@ module reset_x_tb;
     // REPORT
     failed = 0;
     for (int index = 0; index < CONTROLS; index++) begin
-      if (unknown_count[index] == 0) begin
+      if (bad_count[index] == 0) begin
         $display("control %-14s known in %0d of %0d cycles, last %s", control_name[index], check_cycles,
                  check_cycles, shown(index));
       end else begin
         failed++;
         $display("control %-14s FAIL, bad in %0d of %0d cycles, first after %0d cycles, last %s",
-                 control_name[index], unknown_count[index], check_cycles, first_unknown[index], shown(index));
+                 control_name[index], bad_count[index], check_cycles, first_bad[index], shown(index));
       end
     end
     $display("data    %-14s %h", "r_data[63:0]", r_data);

@@ -110,7 +110,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan, current-density and strict antenna checks, the IR map and the lane-count check |
-| `make bench` | every bench run on the RTL, in Verilator |
+| `make bench` | every bench run on the RTL, in Verilator; with `START=ones` or `START=random` (and `SEED`) every register starts from ones or a random state instead of zeros |
 | `make lanes` | every bench run at one and three lanes, each count built in a folder of its own (`LANES_BUILD`), with the sustained run's cell time |
 | `make lanes-selftest` | reads the RTL in Yosys and Verilator at `LANES` 0 to 4, and fails unless 1 to 3 are taken and 0 and 4 are refused by the range check |
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
@@ -119,7 +119,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make views` | hand-off views after `make signoff`: GDS, routed database, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC per mode, and the IR drop map and current density at 1.25 times the peak load |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, utilization at the start of placement included, and counts the spare cells |
 | `make clock-report` | skew and insertion delay of each clock at registers and SRAM pins, slow and fast |
-| `make scan-flush`, `make reset-x` | shift patterns through every scan chain, and a four-state reset simulation, on the final netlist (Icarus) |
+| `make scan-flush`, `make reset-x` | shift patterns through every scan chain, and a four-state reset simulation in which every control output is known and bit 0 of each response is 0, on the final netlist (Icarus) |
 | `make current-density` | holds every rail, strap and via to 70% of the LEF limit at 1.25 times the sign-off currents |
 | `make antenna-strict` | the kit's antenna deck on the final GDS, with a diode counted only from the layer that joins it on (KLayout); lists gates over the rule's 200 and fails over 220 |
 | `make ir-map` | the worst static drop per tile of each supply net, from the sign-off node voltages |
