@@ -90,7 +90,7 @@ Sign-off runs the bench at the default count only. ``make lanes`` builds the
 bench once for each of one and three lanes, with ``TDP_LANES`` defined so that
 the bench sets ``LANES`` of its ``tdp_top``, and runs all 12 runs. The bench
 reads the lane count from ``ID`` and derives every expected cell time from
-it. ``make lanes`` and ``tb/run_bench.sh`` ran on commit ``8b18bee``:
+it. ``make lanes`` and ``tb/run_bench.sh`` ran on commit ``37ce4ac``:
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +113,8 @@ it. ``make lanes`` and ``tb/run_bench.sh`` ran on commit ``8b18bee``:
      - 12 of 12
      - 8,192
 
-Mutant 107 of the sign-off draw was also put into a copy of the RTL by hand
-(``cfg_arready`` inverted as the load condition of ``read_addr`` in
+Mutant 108 of the sign-off draw was also put into a copy of the RTL by hand
+(``read_take`` inverted as the load condition of ``read_addr`` in
 ``tdp_axil_slave``). The mutant loads ``read_addr`` in every ``clk_cfg``
 cycle except that of the handshake, so an address that the master puts up
 after the handshake reaches the register file two cycles later. A write and
