@@ -1967,14 +1967,21 @@ module tdp_tb;
     // accesses cut before their handshake, with the readies low and then high
     set_pmr(8'h11);
     for (int ready = 0; ready <= 1; ready++) begin
-      cut_access(1'b1, ADDR_PMR, 32'h40 + 32'(ready), ready);
+      cut_access(1'b1, ADDR_PMR, 32'h40 + 32'(ready), ready, 1'b0);
       reg_check(ADDR_PMR);
-      cut_access(1'b1, ADDR_CTRL, 32'h1, ready);
+      cut_access(1'b1, ADDR_CTRL, 32'h1, ready, 1'b0);
       reg_check(ADDR_STATUS);
       reg_check(ADDR_CTRL);
-      cut_access(1'b0, ADDR_ID, 32'h0, ready);
+      cut_access(1'b0, ADDR_ID, 32'h0, ready, 1'b0);
       reg_check(ADDR_PMR);
     end
+
+    // a master that keeps its valids over the first reset edge
+    cut_access(1'b1, ADDR_PMR, 32'h42, 1'b1, 1'b1);
+    reg_check(ADDR_PMR);
+    cut_access(1'b1, ADDR_CTRL, 32'h1, 1'b1, 1'b1);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_CTRL);
     check_all_registers();
     check_counters(64, 1, detects_since_clear);
   endtask
@@ -1983,8 +1990,10 @@ module tdp_tb;
   // falls (AXI clock and reset rules), so no handshake takes place and the
   // access must leave no trace. The cut comes one clk_cfg cycle after the
   // valids rise, while the readies are still low, or just after the readies
-  // rise.
-  task automatic cut_access(bit write, logic [11:0] addr, logic [31:0] data, bit after_ready);
+  // rise. With hold_valids the master breaks that rule and keeps its valids
+  // over the first edge that samples the reset, where the readies are still
+  // high; the slave is in reset then and must not take the access either.
+  task automatic cut_access(bit write, logic [11:0] addr, logic [31:0] data, bit after_ready, bit hold_valids);
     int handshakes_before;
     int responses_before;
     int waited;
@@ -2017,16 +2026,18 @@ module tdp_tb;
 
     // master and slave reset together
     rst_cfg_n = 1'b0;
+    if (hold_valids) cfg_step();
     cfg_awvalid = 1'b0;
     cfg_wvalid = 1'b0;
     cfg_arvalid = 1'b0;
-    repeat (CFG_RESET_CYCLES) cfg_step();
+    repeat (CFG_RESET_CYCLES - int'(hold_valids)) cfg_step();
     rst_cfg_n = 1'b1;
     cfg_awaddr = 12'($urandom);
     cfg_wdata = $urandom;
     cfg_araddr = 12'($urandom);
-    check(aw_handshakes + ar_handshakes == handshakes_before,
-          $sformatf("bench: handshake on the access to %03h cut by rst_cfg_n", addr));
+    if (!hold_valids)
+      check(aw_handshakes + ar_handshakes == handshakes_before,
+            $sformatf("bench: handshake on the access to %03h cut by rst_cfg_n", addr));
     write_server_taken = 1'b0;
     read_server_taken = 1'b0;
 
