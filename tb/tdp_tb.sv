@@ -1260,35 +1260,117 @@ module tdp_tb;
 
   // SUSTAINED
   // Review finding 2: cell time at 24 rates while the next window bursts in.
+  // The power window is the burst of window 2. It starts as the search of
+  // window 0 ends and that of window 1 begins, so it also carries the last peak
+  // search, the detection pass and the report beats of window 0.
+  bit peak_report_watch = 1'b0;
+  realtime peak_report_times[$];
+
+  always @(posedge clk_core)
+    if (peak_report_watch && r_valid && r_ready) peak_report_times.push_back($realtime);
+
+  // The detection pass reaches cells 10 to 30 early in window 2's burst, so a
+  // strong target there gives window 0 a report beat inside the power window
+  // whatever the seed.
+  function automatic target_queue_t early_target(target_queue_t targets);
+    int cell_index;
+    bit taken;
+    do begin
+      cell_index = int'($urandom_range(10, 30));
+      taken = 1'b0;
+      foreach (targets[t])
+        if (targets[t].cell_index == cell_index) taken = 1'b1;
+    end while (taken);
+    targets.push_back(matched_target(cell_index, real'($urandom_range(13000, 15000)),
+                                     real'($urandom_range(0, 150)) / 10.0,
+                                     chirp_rate(int'($urandom_range(0, MAX_RATES - 1)), 0)));
+    return targets;
+  endfunction
+
   task automatic test_sustained();
     int measured;
     int nominal;
+    int beats_inside;
+    longint burst_start;
+    longint search_end;
+    longint first_report;
+    longint cell_start;
+    bit counted_before;
     logic [31:0] value;
+    logic [31:0] window_count_at_end;
+    target_queue_t targets;
     watchdog_cycles = lane_watchdog(900_000, MAX_RATES);
     program_rate_table(0);
-    for (int window = 0; window < 2; window++)
-      load_clutter_window(window, random_targets(8, MAX_RATES, 0, 4000, 12000), 1'b0, mirror);
-    tx_limit = 2;
+    for (int window = 0; window < 3; window++) begin
+      targets = random_targets(8, MAX_RATES, 0, 4000, 12000);
+      if (window == 0) targets = early_target(targets);
+      load_clutter_window(window, targets, 1'b0, mirror);
+    end
+    tx_limit = 3;
     reg_write(ADDR_CTRL, 32'h1);
     reg_check(ADDR_STATUS);
 
+    // window 1 during cell 0 of window 0
     wait (tx_window >= 2);
     check(last_beat_cycle[1] - first_beat_cycle[1] == WINDOW_BEATS - 1,
           $sformatf("window 1 took %0d cycles to burst in", last_beat_cycle[1] - first_beat_cycle[1] + 1));
     core_wait(4);
     check(!s_ready, "s_ready high while both halves are full");
+    peak_report_watch = 1'b1;
+
+    // cell time of window 0
     wait (s_ready_rise_cycle > last_beat_cycle[1]);
-    measured = int'((s_ready_rise_cycle - last_beat_cycle[0]) / 64);
+    search_end = s_ready_rise_cycle;
+    measured = int'((search_end - last_beat_cycle[0]) / 64);
     nominal = nominal_cell_cycles(MAX_RATES);
     $display("FIGURE cell_cycles %0d", measured);
-    $display("FIGURE peak_start_ns %0d", longint'($floor(first_beat_time[1])));
-    $display("FIGURE peak_end_ns %0d", longint'($ceil(last_beat_time[1])));
     check(measured >= nominal && measured <= nominal + 1,
           $sformatf("measured %0d cycles a cell, expected %0d", measured, nominal));
 
+    // power window
+    wait (tx_window >= 3);
+    burst_start = first_beat_cycle[2];
+    $display("FIGURE peak_start_ns %0d", longint'($floor(first_beat_time[2])));
+    $display("FIGURE peak_end_ns %0d", longint'($ceil(last_beat_time[2])));
+    check(burst_start == search_end,
+          $sformatf("window 2 began %0d cycles after s_ready rose", burst_start - search_end));
+    check(last_beat_cycle[2] - burst_start == WINDOW_BEATS - 1,
+          $sformatf("window 2 took %0d cycles to burst in", last_beat_cycle[2] - burst_start + 1));
+    reg_read(ADDR_WINDOW_COUNT, window_count_at_end);
+
+    // detection of window 0
     check_window_done(0, 1, nominal, nominal);
-    reg_read(ADDR_CELL_COUNT, value);
-    check(value >= 64 && value <= 128, $sformatf("CELL_COUNT reads %0d while window 1 is searched", value));
+    peak_report_watch = 1'b0;
+    beats_inside = 0;
+    foreach (peak_report_times[i])
+      if (peak_report_times[i] >= first_beat_time[2] && peak_report_times[i] <= last_beat_time[2])
+        beats_inside++;
+    first_report = (peak_report_times.size() > 0)
+                   ? longint'((peak_report_times[0] - first_beat_time[2]) / period_ns) : -1;
+    $display("peak window: cycles %0d to %0d, %0d of %0d report beats of window 0, the first %0d cycles in",
+             burst_start, last_beat_cycle[2], beats_inside, peak_report_times.size(), first_report);
+    $display("peak window: WINDOW_COUNT read %0d at its end", window_count_at_end);
+    check(beats_inside > 0, "no report beat of window 0 inside the peak window");
+
+    // first cell of window 1
+    // A cell is counted in CELL_COUNT after its last kernel cycle, and
+    // CELL_CYCLES then holds its length. The first read that finds 65 thus
+    // bounds the cycle in which cell 0 of window 1 began.
+    while (core_cycle < search_end + nominal - 100) core_wait(16);
+    value = '0;
+    counted_before = 1'b0;
+    for (int i = 0; i < 100 && value < 65; i++) begin
+      reg_read(ADDR_CELL_COUNT, value);
+      if (value == 64) counted_before = 1'b1;
+    end
+    cell_start = core_cycle - burst_start;
+    check(counted_before && value == 65, $sformatf("CELL_COUNT did not step from 64 to 65 (reads %0d)", value));
+    reg_read(ADDR_CELL_CYCLES, value);
+    check(value == 32'(nominal), $sformatf("CELL_CYCLES reads %0d after cell 0 of window 1", value));
+    cell_start = cell_start - longint'(value);
+    $display("peak window: window 1 began its search by cycle %0d of it", cell_start);
+    check(cell_start <= 32,
+          $sformatf("window 1 may have begun its search %0d cycles into the peak window", cell_start));
     report_config(mirror, 0, "sustained");
   endtask
 
