@@ -285,8 +285,8 @@ current entering at exactly these twelve points.
      - (246.64, 2999.12), (739.92, 2999.12), (1233.20, 2999.12)
 
 Run 028, the release run, measured 118.1 mW at the typical corner in the
-peak window of the sustained run, with its 2.0 nF of decap and 442 spare
-cells in place.
+power window that the sustained run then had, with its 2.0 nF of decap and
+442 spare cells in place.
 The block's own static drop at that load was 1.17% on VDD and 0.90% on
 VSS, so 1.46% and 1.13% at 1.25 times the load (drop scales with the
 current), against the specification's 2% per rail at 1.25 times. The chip's
@@ -294,6 +294,14 @@ drop in its TopMetal2 straps and bumps adds to these, so the chip has
 0.54% of VDD and 0.87% of VSS left for them at 1.25 times the peak. The
 worst current density at 1.25 times the load was 47.3% of the LEF limit, on
 a VSS Metal1 rail at the mouth of the a2 and a3 pair channel.
+
+That window was the burst of window 1 during the first cell after reset,
+with no peak search or detection pass beside the lanes and the ingest. The
+sustained run now takes its window where the search of a window begins after
+another window, while the earlier window's last peak search and its detection
+pass run (plan, Peak window). Power, drop
+and current density have not been measured in that window, and the block's
+peak load can be higher than the figures above.
 
 The decap leaks 44.8 uW at typical (Liberty), within the power above.
 It lies first where the block's drop is deepest, then beside the clock

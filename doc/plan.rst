@@ -77,6 +77,51 @@ at full load the second half is full long before the first is released, and
 every lane busy, the ingest writing two banks each cycle, and the peak search
 of the previous cell running.
 
+Peak window
+^^^^^^^^^^^
+
+The sustained run (``test=sustained``) gives sign-off its power window. It
+loads three windows of sea clutter with targets, at 24 rates. Window 1 bursts
+in during cell 0 of window 0, the first cell after reset, when no earlier cell
+is in its peak search and no window is in detection. The power window is
+therefore the burst of window 2, and ``peak_start_ns`` and ``peak_end_ns`` are
+its first and last beat. It begins in the cycle in which ``s_ready`` rises at
+the end of the search of window 0, and it holds:
+
+- a beat taken in every one of its 2,048 cycles, each written into two banks
+  of half A,
+- every lane on cell 0 of window 1, from the fourth cycle on,
+- the peak search of cell 63 of window 0, from about cycle 17 to cycle 500
+  (384 plane reads, then the mean and four neighbour ratios),
+- the detection pass of window 0 after it, at about 25 cycles a cell, with
+  the report beats of its detected cells. The pass ends about 60 cycles
+  after the window.
+
+The bench checks at the ports that a beat is taken in every cycle of the burst
+and that the burst begins in the cycle in which ``s_ready`` rises. It checks
+that at least one report beat of window 0 falls inside the window. Window 0
+carries an extra strong target in cells 10 to 30 for this, because the
+detection pass reaches those cells early in the window whatever the seed.
+``CELL_COUNT`` and ``CELL_CYCLES``, read on either side of the end of cell 0 of
+window 1, show that this cell began no later than cycle 32 of the window and
+ran its full cell time without a stall. The run also prints ``WINDOW_COUNT``
+as read at the end of the window, which is still 0 while the detection pass
+runs.
+
+The peak search and the detection pass cannot be seen at the ports. A report
+beat of window 0 needs the detector word of cell 63, so the peak search of
+that cell ends before the first such beat. It cannot begin before the last
+kernel cycle of the cell, which the measured cell time places no more than 64
+cycles before the window, so its 384 plane reads reach at least 320 cycles
+into the window. The cycle numbers in the list are for two lanes and were read
+once in a simulation with probes inside ``tdp_top``, which the bench does not
+contain.
+
+Every power, drop and current-density figure up to run 030 was taken in the
+earlier window, the burst of window 1 during cell 0 of window 0, which has no
+peak search, detection pass or report beside the lanes and the ingest. None
+has been measured in the present window yet.
+
 Lane counts
 ^^^^^^^^^^^
 
@@ -355,13 +400,13 @@ jumpers, and 5 mV in the Metal5 straps, via stacks and Metal1 rails.
 Decoupling capacitance
 ----------------------
 
-In the peak window of run 026 (``test=sustained``, sign-off's power at the
-typical corner) the block draws 117.2 mW, 36.4 mW of it in the clock
-network. Per ``clk_core`` cycle that is ``Q = P / (V f) = 0.814 nC``, and the
-clock network's share, 0.253 nC, is drawn in the few hundred picoseconds
-after each rising edge, faster than the chip's supply can follow. The
-decap is sized so that this charge alone would droop the local supply by no more
-than 10% of 1.2 V:
+In the power window of run 026 (``test=sustained``, sign-off's power at the
+typical corner, in the earlier window named under Peak window) the block
+draws 117.2 mW, 36.4 mW of it in the clock network. Per ``clk_core`` cycle
+that is ``Q = P / (V f) = 0.814 nC``, and the clock network's share,
+0.253 nC, is drawn in the few hundred picoseconds after each rising edge,
+faster than the chip's supply can follow. The decap is sized so that this
+charge alone would droop the local supply by no more than 10% of 1.2 V:
 
     C = 0.253 nC / 0.12 V = 2.1 nF
 

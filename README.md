@@ -29,9 +29,9 @@ macros.
 | global-route overflow | 0 | 0 on every global route of the route stage; detailed routing clean | run 030, 3956436 |
 | routed timing, both modes, slow and fast | not negative | met: func setup +0.070 ns at slow, +2.400 ns typical, +3.016 ns fast; hold +0.040 ns at fast; shift met | sign-off, run 030, 3956436 |
 | netlist against RTL | proved | passed, but not a full proof: 12 of 21,877 compare points rest on 20,000 random cycles | sign-off, run 030, 3956436 |
-| static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.36%, VSS 1.13%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 030, 3956436 |
-| static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.09% (13.04 mV), VSS 0.91% at 118.1 mW, typical corner (`runs/030-ir-map.txt`) | sign-off, run 030, 3956436 |
-| current density at 1.25 x peak | 70% of the LEF limit | 46.1% worst, Metal1 rails of both nets (VSS at y = 899.6 um, x = 676 to 698 um) (`make current-density`) | run 030, 3956436 |
+| static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.36%, VSS 1.13%: 1.25 times the drop measured at the peak power, since drop scales with current; earlier power window (below) | sign-off, run 030, 3956436 |
+| static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.09% (13.04 mV), VSS 0.91% at 118.1 mW, typical corner (`runs/030-ir-map.txt`); earlier power window (below) | sign-off, run 030, 3956436 |
+| current density at 1.25 x peak | 70% of the LEF limit | 46.1% worst, Metal1 rails of both nets (VSS at y = 899.6 um, x = 676 to 698 um) (`make current-density`); earlier power window (below) | run 030, 3956436 |
 | antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 030, 3956436 |
 | scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 030, 3956436 |
 | four-state reset simulation | no control output unknown | passed, `make reset-x` | run 030, 3956436 |
@@ -80,6 +80,12 @@ Closed in release 1.1:
 
 Open:
 
+- The sustained run's power window is the burst of window 2, where the
+  search of window 1 begins while the last peak search, the detection pass
+  and the report beats of window 0 run (plan, Peak window). Power, drop and
+  current density were measured up to run 030 in the earlier window, the
+  burst of window 1 during the first cell after reset, and have not been
+  measured in the present one.
 - Setup with the fill is +0.045 ns at slow, under release 1.0's +0.063 ns,
   and hold at fast is +0.040 ns (+0.050 ns in release 1.0). The loops' clock
   delay won back 0.24 ns of skew, and the repairs after it lengthened the
