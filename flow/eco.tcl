@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set_routing_resources
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir eco_lib.tcl]
+time_scan_enable
 
 # EXTRACTED TIMING
 # The routed database's parasitics come from a session of their own, read at both corners.
@@ -38,13 +39,16 @@ check_antennas -report_file $build_dir/10_eco_before.antenna.rpt
 set antenna_pins [antenna_pins $build_dir/10_eco_before.antenna.rpt]
 puts "gate pins over the antenna rule on the routed database: [llength $antenna_pins]"
 incr missed [llength $antenna_pins]
+incr missed
 
 if {$missed} {
   # ECO ROUND
   # Cells that the repair leaves alone are locked while the new and resized ones are legalized, and every
-  # net on a cell that changed or moved is routed again (flow/eco_lib.tcl, REROUTE).
+  # net on a cell that changed or moved is routed again (flow/eco_lib.tcl, REROUTE). The round always runs,
+  # since it rebuilds the scan enable tree.
   set before [cell_snapshot]
   global_route -start_incremental
+  rebuild_scan_enable_tree
   # Slew and capacitance are repaired on the routed design's global routes, which hold the router's
   # detours. On the extracted parasitics alone the resizer found no buffering for those nets
   # (makeBufferedNet failed on the worst driver, a 386 fF decode net of the AXI4-Lite slave, in run 006);

@@ -291,3 +291,169 @@ proc reroute_changes {before name} {
   detailed_route -verbose 1 -droute_end_iter 20 -output_drc $::build_dir/$name.drc.rpt
   return [dict size $touched]
 }
+
+# SCAN ENABLE TREE
+# Placement's repair builds the scan_en fanout as buffer chains: on run 031's tree 1,050 sg13g2_buf_1 in strings
+# up to 101 deep, 40 ns from the pin at slow, where shift mode allows 30 ns from its input budget. Every
+# buffer, delay cell and diode on the tree is removed, and each root's loads get a tree of at most eight loads
+# a buffer by recursive median cuts, each buffer at the centre of its loads. The roots are the pin, which
+# gets a buffer beside it, and the channel buffers of global placement, which stay with their loads.
+proc scan_enable_partition {points groups} {
+  if {$groups <= 1 || [llength $points] <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {([llength $sorted] * $first_groups + $groups - 1) / $groups}]
+  return [concat [scan_enable_partition [lrange $sorted 0 [expr {$cut - 1}]] $first_groups] \
+    [scan_enable_partition [lrange $sorted $cut end] [expr {$groups - $first_groups}]]]
+}
+
+proc rebuild_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_net [[$block findBTerm scan_en] getNet]
+
+  # Roots and loads
+  set roots [list $port_net]
+  set root_loads [dict create]
+  set removed {}
+  for {set index 0} {$index < [llength $roots]} {incr index} {
+    set root [lindex $roots $index]
+    set nets [list $root]
+    for {set net_index 0} {$net_index < [llength $nets]} {incr net_index} {
+      foreach iterm [[lindex $nets $net_index] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match scan_enable_channel_* [$inst getName]]} {
+          dict lappend root_loads [$root getName] $iterm
+          lappend roots [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+          lappend removed $inst
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {$master eq "sg13g2_antennanp"} {
+          lappend removed $inst
+        } else {
+          dict lappend root_loads [$root getName] $iterm
+        }
+      }
+    }
+  }
+  set old_nets {}
+  foreach inst $removed {
+    set output [$inst findITerm X]
+    if {$output ne "NULL"} {
+      lappend old_nets [$output getNet]
+    }
+  }
+  dict for {root_name loads} $root_loads {
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+  }
+  foreach inst $removed {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+
+  # New tree
+  set masters [list [$db findMaster sg13g2_buf_2] [$db findMaster sg13g2_buf_4] [$db findMaster sg13g2_buf_8]]
+  set created 0
+  set depth 0
+  foreach root $roots {
+    set root_name [$root getName]
+    if {![dict exists $root_loads $root_name]} continue
+    set points {}
+    foreach iterm [dict get $root_loads $root_name] {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend points [list [list iterm $iterm] $x $y]
+    }
+    set level 0
+    while {[llength $points] > 8} {
+      set master [lindex $masters [expr {min($level, 2)}]]
+      set groups [expr {([llength $points] + 7) / 8}]
+      set next {}
+      foreach group [scan_enable_partition $points $groups] {
+        set name scan_enable_tree_${created}
+        incr created
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+          lassign $point node x y
+          if {[lindex $node 0] eq "iterm"} {
+            [lindex $node 1] connect $net
+          } else {
+            [[lindex $node 1] findITerm A] connect $net
+          }
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend next [list [list inst $buffer] $x $y]
+      }
+      set points $next
+      incr level
+    }
+    # Two delay cells ahead of the pin's buffer hold every load about 0.5 ns past the mean clock arrival at
+    # fast, so that hold needs no delay cell at the leaves.
+    set driver_net $root
+    if {$root eq $port_net} {
+      set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+      foreach master [list [$db findMaster sg13g2_dlygate4sd3_1] [$db findMaster sg13g2_dlygate4sd3_1] \
+        [lindex $masters 2]] {
+        set buffer [odb::dbInst_create $block $master scan_enable_tree_$created]
+        set net [odb::dbNet_create $block scan_enable_tree_$created]
+        incr created
+        incr level
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        set driver_net $net
+      }
+    }
+    foreach point $points {
+      lassign $point node
+      if {[lindex $node 0] eq "iterm"} {
+        [lindex $node 1] connect $driver_net
+      } else {
+        [[lindex $node 1] findITerm A] connect $driver_net
+      }
+    }
+    set depth [expr {max($depth, $level)}]
+  }
+  puts "scan enable tree: [llength $removed] cells removed, $created buffers in [llength $roots] trees, up to $depth deep"
+  return $created
+}
+
+# SCAN ENABLE TIMING
+# flow/scan_free.sdc repairs only scan_en's hold, against an input delay from the clock source. From the ECO
+# stage on, scan_en is timed as sign-off's shift mode times it: from the mean clock arrival, with setup at
+# its 10 ns budget in the 40 ns shift period, which at the flow's 8.333 ns period is an input delay of
+# -21.667 ns. Taken from the source, its hold would call for about 1.1 ns of delay at every one of its
+# 6,320 loads.
+proc time_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_path_exceptions -setup -from $port
+  unset_input_delay -clock clk_core $port
+  set reference [at_mean_arrival clk_core]
+  set_input_delay {*}$reference -max [expr {10.0 - 40.0 + 8.333}] $port
+  set_input_delay {*}$reference -min 0.0 $port
+}

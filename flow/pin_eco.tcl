@@ -28,6 +28,7 @@ set block [ord::get_db_block]
 set_routing_resources
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir eco_lib.tcl]
+time_scan_enable
 source [file join $flow_dir macro_paths.tcl]
 source [file join $flow_dir clock_lib.tcl]
 # Sign-off scales every capacitance of its extraction by 1.12 at slow and 0.88 at fast, through the SPEF's
