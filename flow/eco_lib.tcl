@@ -386,7 +386,7 @@ proc rebuild_scan_enable_tree {} {
         set name scan_enable_tree_${created}
         incr created
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm X] connect $net
         set sum_x 0
         set sum_y 0
@@ -419,7 +419,7 @@ proc rebuild_scan_enable_tree {} {
       foreach master [list [$db findMaster sg13g2_dlygate4sd3_1] [$db findMaster sg13g2_dlygate4sd3_1] \
         [lindex $masters 2]] {
         set buffer [odb::dbInst_create $block $master scan_enable_tree_$created]
-        set net [odb::dbNet_create $block scan_enable_tree_$created]
+        set net [odb::dbNet_create $block scan_enable_tree_${created}_net]
         incr created
         incr level
         [$buffer findITerm A] connect $driver_net
