@@ -458,7 +458,7 @@ $(VIEWS)/timing_%.flat: $(VIEWS)/tdp_top_%.spef $(BUILD)/views.sha flow/views_ti
 	  || (tail -20 $@.log; exit 1)
 
 $(VIEWS)/timing_%.log: $(VIEWS)/timing_%.flat $(VIEWS)/tdp_top_%.lib $(VIEWS)/tdp_top_%_early.lib \
-  $(VIEWS)/tdp_top_func.sdc flow/views_timing.tcl
+  $(VIEWS)/tdp_top_func.sdc $(VIEWS)/tdp_top.v flow/views_timing.tcl
 	$(VIEWS_TIMING_SESSION) VIEWS_TIMING=model sta -no_init -exit flow/views_timing.tcl > $@.new 2>&1 \
 	  || (grep -v "^    " $@.new; exit 1)
 	mv $@.new $@
@@ -468,8 +468,9 @@ $(VIEWS)/timing.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_$(corner).
 	grep "within tolerance" $@
 
 # The checks must fail on a fast model that holds the slow timing, on an abstract without its VDD pin, on a
-# clock-to-output arc 0.2 ns late or without a flat figure, on a pin one Metal3 track (0.42 um) off, on a gate
-# area 0.1 um2 too large, and on an abstract whose name or size differs from the GDS.
+# clock-to-output arc 0.2 ns late or without a flat figure, on an arc from scan_en to scan_out 0.2 ns late, on
+# a pin one Metal3 track (0.42 um) off, on a gate area 0.1 um2 too large, and on an abstract whose name or
+# size differs from the GDS.
 views-selftest: $(VIEW_FILES) $(VIEWS)/timing_slow.flat
 	rm -rf $(VIEWS)/selftest
 	mkdir -p $(VIEWS)/selftest
@@ -507,6 +508,19 @@ views-selftest: $(VIEW_FILES) $(VIEWS)/timing_slow.flat
 	  echo "views_timing passed an arc without a flat path"; exit 1; \
 	fi
 	grep "r_valid late rise clk_core: no flat path" $(VIEWS)/selftest/timing_missing.log
+	cp $(VIEWS)/timing_slow.flat $(VIEWS)/selftest/timing
+	awk '/^    pin\("scan_out\[0\]"\)/ {pin = 1} /^    }$$/ {pin = 0} /related_pin/ {related = $$0} \
+	  pin && related ~ /"scan_en"/ && /cell_rise/ {table = 1} \
+	  table && /values\("/ {match($$0, /"[^"]+"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+	  line = ""; for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", value[i] + 0.2); \
+	  $$0 = "          values(\"" line "\");"; table = 0} {print}' \
+	  $(VIEWS)/tdp_top_slow.lib > $(VIEWS)/selftest/timing/tdp_top_slow.lib
+	! cmp -s $(VIEWS)/tdp_top_slow.lib $(VIEWS)/selftest/timing/tdp_top_slow.lib
+	if VIEWS_DIR=$(VIEWS)/selftest/timing VIEWS_CORNER=slow VIEWS_TIMING=model sta -no_init -exit \
+	    flow/views_timing.tcl > $(VIEWS)/selftest/timing_scan.log 2>&1; then \
+	  echo "views_timing passed an arc from scan_en 0.2 ns late"; exit 1; \
+	fi
+	grep "scan_out\[0\] combinational_late rise scan_en: model" $(VIEWS)/selftest/timing_scan.log
 	mkdir -p $(VIEWS)/selftest/pins
 	awk '/^  PIN r_valid$$/ {pin = 1} /^  END r_valid$$/ {pin = 0} pin && /^ *RECT / {$$3 += 0.42; $$5 += 0.42} {print}' \
 	  $(VIEWS)/tdp_top.lef > $(VIEWS)/selftest/pins/tdp_top.lef

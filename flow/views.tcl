@@ -99,6 +99,7 @@ proc check_annotation {} {
     error "parasitic annotation report not understood"
   }
   set missing 0
+  set bare 0
   foreach {section name} $drivers {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
@@ -114,15 +115,25 @@ proc check_annotation {} {
       if {[[$pins next] is_load]} {
         puts "$section parasitics: $name"
         incr missing
+        if {$section eq "unannotated"} {
+          incr bare
+        }
         break
       }
     }
     $pins finish
   }
   puts "drivers without a load and without parasitics: [expr {[llength $drivers] / 2 - $missing}]"
-  if {$missing} {
-    error "$missing drivers of loaded nets lack parasitics"
+  if {!$missing} return
+
+  # The estimate's SPEF has no name map, so a net named like an instance (the scan enable channel buffers)
+  # reads back with its driver cut off. The views and the flat timing read the same file, so a development
+  # run goes on when only such partial nets are left.
+  if {$::parasitics eq "placement" && $bare == 0} {
+    puts "WARNING: $missing drivers of loaded nets have partial parasitics"
+    return
   }
+  error "$missing drivers of loaded nets lack parasitics"
 }
 
 # PHYSICAL VIEWS
@@ -212,6 +223,13 @@ if {$view eq "abstract"} {
   read_mode func
   set_clock_latency -source 0 [all_clocks]
 
+  # SCAN PATHS
+  # scan_en is left free, so that the model carries its checks and its arcs to scan_out, and times the scan
+  # inputs and outputs through the chains. A chip holds it at 0 in its own func mode. It has no input delay
+  # in func, and takes one here for the derated checks below.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk_core [get_ports scan_en]
+
   set model_file $views_dir/${design}_$view.lib
   set early_file $views_dir/${design}_${view}_early.lib
   file delete $model_file $early_file
@@ -229,6 +247,7 @@ if {$view eq "abstract"} {
     }
   }
   set checks {}
+  set through {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
@@ -236,8 +255,12 @@ if {$view eq "abstract"} {
       foreach {delay check} {max setup min hold} {
         foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 100000 \
           -endpoint_path_count 1 -unique_paths_to_endpoint] {
-          if {[$end is_output_delay] || [$end is_unconstrained]} {
-            error "$name reaches an output or no clocked check"
+          if {[$end is_unconstrained]} {
+            error "$name reaches no clocked check"
+          }
+          if {[$end is_output_delay]} {
+            dict set through [list $name [get_full_name [$end pin]]] 1
+            continue
           }
           set path [$end path]
           set data [expr {[$path arrival] - [[$path start_path] arrival]}]
@@ -255,12 +278,34 @@ if {$view eq "abstract"} {
     }
   }
 
-  # EARLY CLOCK TO OUTPUT
-  # The model keeps only the late arrival at an output. The early view moves each load table by the
-  # difference to the early arrival, which the kit's pin capacitance ranges make up to 71 ps shorter at slow.
+  # EARLY VIEW
+  # The model keeps only the late arrival at an output and the late delay from an input to an output. The
+  # early view moves each load table by the difference to the early figure, which the kit's pin capacitance
+  # ranges make up to 71 ps shorter at slow.
   unset_timing_derate
-  sta::worst_slack_cmd max
   set shifts {}
+  dict for {pair -} $through {
+    lassign $pair input output
+    foreach edge {rise fall} {
+      set delays {}
+      foreach delay {min max} {
+        set end [lindex [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $output] \
+          -path_delay $delay -unconstrained] 0]
+        if {$end eq ""} {
+          error "$input to $output: no $delay path to a $edge"
+        }
+        set path [$end path]
+        dict set delays $delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+      }
+      dict set shifts [list $output $edge $input] [expr {[dict get $delays min] - [dict get $delays max]}]
+    }
+  }
+
+  # Clock to output counts register paths alone. scan_en's input delay is removed, so that no input path
+  # shares their tags, and the filtered arrivals that the searches above leave behind are passed over by
+  # their start.
+  unset_input_delay -clock clk_core [get_ports scan_en]
+  sta::worst_slack_cmd max
   foreach port [all_outputs] {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach edge {rise fall} {
@@ -270,6 +315,7 @@ if {$view eq "abstract"} {
         while {[$paths has_next]} {
           set path [$paths next]
           if {![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> clock]} continue
+          if {[get_full_name [lindex [$path pins] end]] ni $clock_ports} continue
           set key [list $clock $delay]
           if {![dict exists $arrivals $key]
             || [tcl::mathfunc::$delay [$path arrival] [dict get $arrivals $key]] != [dict get $arrivals $key]} {
@@ -313,10 +359,10 @@ if {$view eq "abstract"} {
           }
           set line [format {%svalues("%.5f");} $indent [expr {[dict get $checks $key] * 1e9}]]
           dict set used $key 1
-        } elseif {$type eq "rising_edge" && $group in {cell_rise cell_fall} && $shifts ne ""} {
+        } elseif {$type in {rising_edge combinational} && $group in {cell_rise cell_fall} && $shifts ne ""} {
           set key [list $pin $edge $related]
           if {![dict exists $shifts $key]} {
-            error "$source: no early arrival for the $group arc of $pin"
+            error "$source: no early figure for the $group arc of $pin from $related"
           }
           set shifted [lmap value [split $values ,] {
             format %.5f [expr {[string trim $value] + [dict get $shifts $key] * 1e9}]
@@ -338,7 +384,8 @@ if {$view eq "abstract"} {
   file delete $model_file.raw
   check_written $model_file
   check_written $early_file
-  puts "$model_file: [dict size $checks] check arcs derated, [dict size $shifts] early outputs"
+  puts "$model_file: [dict size $checks] check arcs derated, [dict size $through] inputs to outputs,\
+    [dict size $shifts] early arcs"
 
 # CONSTRAINTS OF ONE MODE
 # Port budgets name the register nearest the mean clock arrival, so both sign-off corners are loaded with

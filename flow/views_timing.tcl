@@ -13,9 +13,9 @@ proc ns {seconds} {
 }
 
 # FLAT TIMING OF THE FINAL DATABASE
-# The block is timed as the views were written: the func constraints with their derates and loads, no input
-# drivers, zero source latency, and the view's own parasitics. Port delays are replaced by zero delays, so that
-# every figure is a delay inside the block.
+# The block is timed as the views were written: the func constraints with scan_en free, their derates and
+# loads, no input drivers, zero source latency, and the view's own parasitics. Port delays are replaced by
+# zero delays, so that every figure is a delay inside the block.
 if {$side eq "flat"} {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   set corner_names {
@@ -44,6 +44,7 @@ if {$side eq "flat"} {
     rename ::views_$command ::$command
   }
   set_clock_latency -source 0 [all_clocks]
+  unset_case_analysis [get_ports scan_en]
 
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -58,6 +59,7 @@ if {$side eq "flat"} {
     }
   }
   set_input_delay 0 -clock clk_core $inputs
+  set_output_delay 0 -clock clk_core [all_outputs]
 
   set flat [open $flat_file.new w]
 
@@ -74,6 +76,23 @@ if {$side eq "flat"} {
     return "unexplained"
   }
 
+  # The arrival at a pin of the path with the given tag.
+  proc tag_arrival {pin edge delay tag} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge $delay]
+    set arrival ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[$path tag] eq $tag} {
+        set arrival [$path arrival]
+      }
+    }
+    $paths finish
+    if {$arrival eq ""} {
+      error "[get_full_name $pin]: no $delay $edge arrival tagged $tag"
+    }
+    return $arrival
+  }
+
   # INPUT CONSTRAINTS
   # For each register that an input reaches, setup is the data delay from the port less the early clock
   # delay to the register plus the library setup time, and hold is the late clock delay less the early data
@@ -81,13 +100,18 @@ if {$side eq "flat"} {
   foreach port $inputs {
     set name [get_full_name $port]
     set found 0
+    set outputs {}
     foreach edge {rise fall} {
       foreach {delay check} {max setup min hold} {
         set worst {}
         foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 100000 \
           -endpoint_path_count 1 -unique_paths_to_endpoint] {
-          if {[$end is_output_delay] || [$end is_unconstrained]} {
-            error "$name reaches an output or no clocked check"
+          if {[$end is_unconstrained]} {
+            error "$name reaches no clocked check"
+          }
+          if {[$end is_output_delay]} {
+            dict set outputs [get_full_name [$end pin]] 1
+            continue
           }
           set path [$end path]
           set start [$path start_path]
@@ -109,6 +133,29 @@ if {$side eq "flat"} {
         }
       }
     }
+
+    # INPUT TO OUTPUT
+    # The largest and smallest delay from the input to an output, per output edge, as the model takes its
+    # combinational arcs. The late delay of the wire from the output's driver to the port goes with it, as
+    # for clock to output.
+    foreach output [dict keys $outputs] {
+      foreach edge {rise fall} {
+        foreach {delay figure} {max combinational_late min combinational_early} {
+          set end [lindex [find_timing_paths -from $port -${edge}_to [get_ports $output] -path_delay $delay] 0]
+          if {$end eq ""} {
+            error "$name to $output: no $delay path to a $edge"
+          }
+          set path [$end path]
+          set value [expr {[$path arrival] - [[$path start_path] arrival]}]
+          puts $flat "$output $figure $edge $name [ns $value]"
+          incr found
+          if {$delay eq "max"} {
+            set driver_arrival [tag_arrival [lindex [$path pins] 1] $edge $delay [$path tag]]
+            puts $flat "$output wire $edge $name [ns [expr {[$path arrival] - $driver_arrival}]]"
+          }
+        }
+      }
+    }
     if {!$found} {
       puts $flat "untimed $name [untimed_reason $port]"
     }
@@ -117,13 +164,17 @@ if {$side eq "flat"} {
   # CLOCK TO OUTPUT
   # The arrival at each output port of a path launched by a register, taken as the model takes it, from the
   # port's own arrivals, late and early, for each clock. The late delay of the wire from the output's driver
-  # to the port goes with it, for the tolerance.
+  # to the port goes with it, for the tolerance. Input delays are removed first, so that no input path
+  # shares a tag with a register path, and the filtered arrivals left by the searches above are passed over
+  # by their start.
+  unset_input_delay -clock clk_core $inputs
   proc arrivals {pin edge delay} {
     set found {}
     set paths [[lindex [$pin vertices] 0] path_iterator $edge $delay]
     while {[$paths has_next]} {
       set path [$paths next]
       if {![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> clock]} continue
+      if {[get_full_name [lindex [$path pins] end]] ni $::clock_ports} continue
       if {![dict exists $found $clock]
         || [tcl::mathfunc::$delay [$path arrival] [lindex [dict get $found $clock] 0]]
           != [lindex [dict get $found $clock] 0]} {
@@ -238,7 +289,7 @@ if {$side eq "flat"} {
   sta::worst_slack_cmd max
 
   # LIBERTY TABLES
-  # Load tables of the clock-to-output arcs and the scalar clock tree paths, as written.
+  # Load tables of the clock-to-output and combinational arcs and the scalar clock tree paths, as written.
   set tables {}
   set clock_ports {}
   set capacitances {}
@@ -271,31 +322,31 @@ if {$side eq "flat"} {
   }
 
   # MODEL FIGURES
+  # Every arc of the instance, keyed by the pin it ends on and the clock or input it starts from.
   set model {}
-  foreach pin [get_pins block/*] {
-    set port [get_property $pin lib_pin_name]
-    if {$port in {VDD VSS}} continue
-    foreach clock $clock_ports {
-      set clock_pin [get_pins block/$clock]
-      foreach edge [get_timing_edges -from $clock_pin -to $pin] {
-        set role [$edge role]
-        foreach arc [$edge timing_arcs] {
-          if {[$arc from_edge] ne "^"} {
-            error "$port: arc from the falling edge of $clock"
-          }
-          set to [expr {[$arc to_edge] eq "^" ? "rise" : "fall"}]
-          lassign [$edge arc_delays $arc] early late
-          if {$role eq "setup"} {
-            dict set model [list $port $role $to $clock] $late
-          } elseif {$role eq "hold"} {
-            dict set model [list $port $role $to $clock] $early
-          } elseif {$role eq "Reg Clk to Q"} {
-            dict set model [list $port late $to $clock] [expr {$late * [dict get $derates late]}]
-            dict set model [list $port early $to $clock] [expr {$early * [dict get $derates early]}]
-          } else {
-            error "$port: arc of role $role from $clock"
-          }
-        }
+  foreach edge [concat {*}[get_timing_edges -of_objects [get_cells block]]] {
+    set from [get_property [$edge from_pin] lib_pin_name]
+    set port [get_property [$edge to_pin] lib_pin_name]
+    set role [$edge role]
+    if {($role eq "combinational") == ($from in $clock_ports)} {
+      error "$port: arc of role $role from $from"
+    }
+    foreach arc [$edge timing_arcs] {
+      if {$role ne "combinational" && [$arc from_edge] ne "^"} {
+        error "$port: arc from the falling edge of $from"
+      }
+      set to [expr {[$arc to_edge] eq "^" ? "rise" : "fall"}]
+      lassign [$edge arc_delays $arc] early late
+      if {$role eq "setup"} {
+        dict set model [list $port $role $to $from] $late
+      } elseif {$role eq "hold"} {
+        dict set model [list $port $role $to $from] $early
+      } elseif {$role in {"Reg Clk to Q" combinational}} {
+        set prefix [expr {$role eq "combinational" ? "combinational_" : ""}]
+        dict set model [list $port ${prefix}late $to $from] [expr {$late * [dict get $derates late]}]
+        dict set model [list $port ${prefix}early $to $from] [expr {$early * [dict get $derates early]}]
+      } else {
+        error "$port: arc of role $role from $from"
       }
     }
   }
@@ -322,8 +373,8 @@ if {$side eq "flat"} {
       dict set untimed $port $reason
     } elseif {[regexp {^(\S+) wire (rise|fall) (\S+) ([0-9.]+)$} $line -> port edge clock value]} {
       dict set wires [list $port $edge $clock] [expr {$value * 1e-9}]
-    } elseif {[regexp {^(\S+) (setup|hold|late|early|insertion_min|insertion_max) (rise|fall) (\S+) (-?[0-9.]+)$} \
-      $line -> port figure edge clock value]} {
+    } elseif {[regexp {^(\S+) (setup|hold|late|early|combinational_late|combinational_early|insertion_min|insertion_max)\
+      (rise|fall) (\S+) (-?[0-9.]+)$} $line -> port figure edge clock value]} {
       dict set flat [list $port $figure $edge $clock] [expr {$value * 1e-9}]
     } else {
       error "$flat_file: line not understood: $line"
@@ -333,18 +384,23 @@ if {$side eq "flat"} {
 
   # TOLERANCE
   # Checks and clock tree paths come from the same delays at the same slews, so only rounding separates them.
-  # A clock-to-output arc is read from its load table between the two index points around the output's load
-  # and pin capacitance. Linear interpolation there misses by at most h^2/8 times the table's curvature,
-  # taken as the larger second difference of the two point triples that hold the interval. The model also
-  # lumps the chip's load onto the driver, so the late delay of the wire from the driver to the port, which
-  # holds the resistance that load sits behind, is allowed on top.
+  # A clock-to-output or combinational arc is read from its load table between the two index points around
+  # the output's load and pin capacitance. Linear interpolation there misses by at most h^2/8 times the
+  # table's curvature, taken as the larger second difference of the two point triples that hold the
+  # interval. The model also lumps the chip's load onto the driver, so the late delay of the wire from the
+  # driver to the port, which holds the resistance that load sits behind, is allowed on top.
   set rounding 0.001e-9
   proc tolerance {key} {
     lassign $key port figure edge clock
-    if {$figure ni {late early}} {
+    if {$figure in {late early}} {
+      set type rising_edge
+    } elseif {$figure in {combinational_late combinational_early}} {
+      set type combinational
+      set figure [string range $figure [string length combinational_] end]
+    } else {
       return $::rounding
     }
-    lassign [dict get $::tables [list $port rising_edge $edge $clock]] index values
+    lassign [dict get $::tables [list $port $type $edge $clock]] index values
     set load [expr {[dict get $::loads $port] + [dict get $::capacitances $port]}]
     set last [expr {[llength $index] - 1}]
     set interval 0
@@ -391,6 +447,9 @@ if {$side eq "flat"} {
   set timed {}
   foreach key [concat [dict keys $model] [dict keys $flat]] {
     dict set timed [lindex $key 0] 1
+    if {[string match combinational_* [lindex $key 1]]} {
+      dict set timed [lindex $key 3] 1
+    }
   }
   set ports [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
   foreach port $ports {
@@ -420,11 +479,11 @@ if {$side eq "flat"} {
     puts $table "[join $key] [ns $model_value] [ns $flat_value] [ns $difference] [ns $allowed]"
   }
   close $table
-  foreach figure {setup hold late early insertion_min insertion_max} {
+  foreach figure {setup hold late early combinational_late combinational_early insertion_min insertion_max} {
     set selected [lsearch -all -inline -index 0 $rows $figure]
     set worst [lsort -real -decreasing -index end [lmap row $selected {
       linsert $row end [expr {abs([lindex $row 4]) - [lindex $row 5]}]}]]
-    puts [format "%s %-13s %4d arcs" $corner $figure [llength $selected]]
+    puts [format "%s %-19s %4d arcs" $corner $figure [llength $selected]]
     foreach row [lrange $worst 0 4] {
       lassign $row - key model_value flat_value difference allowed
       puts [format "  %-34s model %9s flat %9s difference %8s tolerance %7s ns" [join $key] [ns $model_value] \
