@@ -32,8 +32,8 @@ the final database, after ``make signoff``.
      - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, each
        written in an OpenROAD session of its own with one corner loaded
    * - ``tdp_top_slow_early.lib``, ``_typ_early.lib``, ``_fast_early.lib``
-     - the same models with each clock-to-output table moved to the early
-       arrival, for the chip's min analysis
+     - the same models with each clock-to-output and input-to-output table
+       moved to the early figure, for the chip's min analysis
    * - ``tdp_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - extracted parasitics, capacitance 12% high at slow and 12% low at
        fast
@@ -59,17 +59,34 @@ the same delay tables but narrower pin capacitance ranges, and reads setup
 up to 0.2 ns more optimistic on the lanes' long paths (run 022 record). A chip
 that times the block with that copy sees more slack than was signed off.
 
+The models are written from the func constraints with ``scan_en`` left
+free, so one model of each corner serves both modes:
+
+- ``scan_en`` has setup and hold arcs to ``clk_core`` and ``clk_cfg``, taken
+  over every scan enable, clock gate test enable and SRAM ``A_MEN`` that it
+  reaches.
+- ``scan_in[7:0]`` have setup and hold arcs, and ``scan_out[7:0]`` have
+  clock-to-output arcs, through the chains (chain 7 on ``clk_cfg``).
+- ``scan_en`` has a combinational arc to each ``scan_out``, through the AND
+  that holds the pin low in func.
+
+In its functional mode the chip holds ``scan_en`` at 0, as the block's func
+constraints do, so no path starts there. The functional arcs are the worst
+over both values of ``scan_en``. Leaving it free only adds paths and enables
+the kit's scan flop arcs that are conditional on ``SCE``, so no arc can be
+less pessimistic than with ``scan_en`` held at 0.
+
 Timing views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` holds every arc of each model to flat timing of the final
 database at the same corner. The flat side runs in an OpenROAD session with
 one corner's kit Liberty, the view's own SPEF of that corner and the func
-constraints with their derates and 20 fF loads, but with no input drivers,
-zero source latency and zero port delays. The model side reads the model and
-its early view alone in sta, with the hand-off SDC's output loads, and
-applies the SDC's derates to the delay arcs only. The flat figures are
-defined as ``write_timing_model`` builds the arcs:
+constraints with their derates and 20 fF loads, but with ``scan_en`` free,
+no input drivers, zero source latency and zero port delays. The model side
+reads the model and its early view alone in sta, with the hand-off SDC's
+output loads, and applies the SDC's derates to the delay arcs only. The flat
+figures are defined as ``write_timing_model`` builds the arcs:
 
 - setup of an input, per data edge and clock: the largest over the registers
   it reaches of the late data delay from the pin, less the early clock delay
@@ -78,22 +95,25 @@ defined as ``write_timing_model`` builds the arcs:
   early data delay, plus the library hold time
 - clock to output, per output edge: the late and the early arrival at the
   output pin of a path launched by a register, read against the model's
-  table at the 20 fF load
+  table at the 20 fF load. Paths from inputs are left out, as the model
+  leaves them out.
+- input to output, per output edge: the largest (late) and the smallest
+  (early) delay from the input pin to the output pin, read against the
+  model's table at the 20 fF load (``scan_en`` to each ``scan_out``)
 - insertion delay of each clock pin, per edge: the earliest early and the
   latest late arrival at a register or SRAM clock pin
 
 Each model must carry an arc for every flat figure and the other way round.
 A port with no arc must also have no flat path and be held constant in func
-or connect to nothing. These are ``scan_en``, ``scan_out[7:0]``,
-``cfg_bresp[0]`` and ``cfg_rresp[0]`` (constant) and ``cfg_awaddr[1:0]`` and
-``cfg_araddr[1:0]`` (unconnected).
+or connect to nothing. These are ``cfg_bresp[0]`` and ``cfg_rresp[0]``
+(constant) and ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]`` (unconnected).
 
 The tolerance is 1 ps for setup, hold and insertion delay. Both sides take
 these from the same delays at zero input slew, so only the file's
 five-decimal rounding separates them. The check arcs are also written from
 the same derated paths (see below), so for them the comparison holds the
-written file to flat timing, not the method. A clock-to-output arc gets
-three terms:
+written file to flat timing, not the method. A clock-to-output or
+input-to-output arc gets three terms:
 
 - 1 ps for rounding
 - the error of linear interpolation in its load table, times the derate.
@@ -185,11 +205,12 @@ causes in how they were written. Each is now fixed in ``views.tcl``:
   ranges make the early arrival 38 to 71 ps shorter at slow and 21 to 47 ps
   at fast, at the same edge. The early views carry it.
 
-The views that ``make views`` wrote from run 030's database pass the check
-at every corner, 976 arcs a corner. The largest differences are clock to
-output arcs of ``cfg_rdata[7]``: 1.97 ps at slow, 1.80 ps at typical and
-1.36 ps at fast (against tolerances of 7.8 to 8.4 ps). No arc used more than
-25.4% of its tolerance. In run 028 the largest difference was 1.65 ps.
+The views that ``make views`` wrote from run 030's database, with
+``scan_en`` then held at 0, pass the check at every corner, 976 arcs a
+corner. The largest differences are clock to output arcs of
+``cfg_rdata[7]``: 1.97 ps at slow, 1.80 ps at typical and 1.36 ps at fast
+(against tolerances of 7.8 to 8.4 ps). No arc used more than 25.4% of its
+tolerance. In run 028 the largest difference was 1.65 ps.
 
 No corner took another corner's delays. ``timing_CORNER.rpt`` in the views
 folder lists every arc with both figures, and ``timing.log`` the five arcs
@@ -570,11 +591,11 @@ Limits of the hand-off
   driver, and ``make views`` does not repeat it. A chip that times the block
   with the models must keep that much setup margin at the inputs, and more
   where its drivers are weaker. Hold is pessimistic by the same amount.
-- The early views move each clock-to-output table by the difference at the
-  block's own load, not at each load of the table.
-- The comparison with flat timing covers the func mode only. The shift mode
-  has no Liberty view, and chip-level timing with the models has not been
-  compared against flat timing of a chip.
+- The early views move each clock-to-output and input-to-output table by
+  the difference at the block's own load, not at each load of the table.
+- The comparison with flat timing runs at the func clocks. No arc depends
+  on the clock periods, so the shift mode's timing at the ports is that of
+  the same models.
 
 Not checked
 -----------
@@ -604,9 +625,12 @@ them:
 - Manufacturing test beyond the scan flush. No ATPG was run and there is no
   stuck-at coverage figure; the SRAMs' BIST ports are tied off, so the
   memories have no built-in test.
-- Chip-level timing with the models against flat timing of a chip, the
-  shift mode's timing through a view (it has none), and input slews other
-  than zero at the models' check arcs beyond the one measurement in run 026.
+- Chip-level timing with the models against flat timing of a chip, in
+  either mode, and input slews other than zero at the models' check arcs
+  beyond the one measurement in run 026.
+- The models with ``scan_en`` free against flat timing of a routed
+  database. Release 1.1's views were written with ``scan_en`` held at 0
+  and have no arc at ``scan_en`` or ``scan_out[7:0]``.
 - A metal-only ECO with the spare cells.
 - Power at the slow and fast corners: sign-off's power is at the typical
   corner.
