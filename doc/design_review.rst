@@ -392,3 +392,46 @@ Project findings
      - low
      - Each slack is read right after its own search.
      - the clock stage, runs 029 and 030
+   * - 32
+     - ``rst_cfg_n`` falls between the edge at which the slave raises
+       ``cfg_awready`` and ``cfg_wready`` and the next one, and the master
+       drops its valids with it, as AXI requires. No handshake takes place,
+       yet the slave passed the write on: PMR read 0x40 for 0x11, and a write
+       of ``CTRL = 1`` left the engine busy. Reads had the same cause.
+     - high
+     - The slave passes an access on only at an edge where its handshake
+       takes place, with the live valids, and not while the reset pin is
+       low.
+     - ``test=reset_cfg``: writes of PMR and ``CTRL`` and a read of ``ID``
+       cut with the readies low and high, and under a master that keeps its
+       valids over the first reset edge; PMR, ``STATUS`` and ``CTRL``
+       unchanged, no handshake and no response
+   * - 33
+     - ``cfg_bresp[0]`` and ``cfg_rresp[0]`` were flops without reset that
+       kept their power-up value until the first response of their channel,
+       while the netlist ties them low.
+     - medium
+     - Both bits are a constant 0 in the RTL.
+     - every bench run checks both bits from the end of bring-up (7 of 20
+       random starts failed on the old slave with ``test=regs``); ``make
+       reset-x`` holds both at 0 after reset
+   * - 34
+     - Shift mode held ``scan_en`` at 1 by case analysis, so no sign-off
+       mode timed a path from it. Placement's repair had built its 6,320
+       loads as chains up to 101 buffers deep: setup in shift read -11.08 ns
+       at slow on run 031's clock tree database.
+     - high
+     - Shift mode leaves ``scan_en`` free. The ECO stage rebuilds its tree
+       (plan, Clocks, resets and modes) and times it from then on as
+       sign-off does. The timing models carry its arcs.
+     - sign-off's shift mode, run 031; ``make views`` and its self-test
+   * - 35
+     - The sustained run's power window was the burst of window 1 during the
+       first cell after reset, with no peak search, detection pass or report
+       beat beside the lanes and the ingest, so power, drop and current
+       density were judged below the peak load.
+     - medium
+     - The run loads three windows and takes the window from the burst of
+       window 2, at the start of window 1's search (plan, Peak window).
+     - ``test=sustained``; sign-off's power and IR checks and ``make
+       current-density``, run 031

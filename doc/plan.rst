@@ -243,7 +243,19 @@ Scan is full mux-D scan with ``sg13g2_sdfrbp_1``, eight chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]``, none mixing the two clock domains,
 lengths balanced within a domain and stitched by location after placement.
 ``scan_en`` opens every clock gate and forces every SRAM ``A_MEN`` low. In
-``func`` it is 0 by case analysis, and in ``shift`` it is 1.
+``func`` it is 0 by case analysis. In ``shift`` it is left free, so that the
+mode times shift and capture at the 40 ns test clock, and ``scan_en`` itself
+against its budget of 10 ns, since it changes between the last shift edge and
+the capture edge.
+
+Placement's repair builds the 6,320 loads of ``scan_en`` as chains of
+``sg13g2_buf_1`` up to 101 deep, about 40 ns at slow. The ECO stage therefore
+removes that tree and builds one with at most eight loads a buffer, by
+recursive median cuts, with each buffer at the centre of its loads. The
+channel buffers of global placement stay as roots of their channels' trees,
+and two delay cells at the pin keep every load about 0.5 ns past the mean
+clock arrival at fast, so that hold needs no delay at the leaves. From the
+ECO stage on the flow times ``scan_en`` as sign-off's shift mode does.
 
 Floorplan
 ---------
