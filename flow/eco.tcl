@@ -49,6 +49,10 @@ if {$missed} {
   set before [cell_snapshot]
   global_route -start_incremental
   rebuild_scan_enable_tree
+  # The estimate below reads the global routes only while every net has one, so the tree's new nets are
+  # routed first.
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
   # Slew and capacitance are repaired on the routed design's global routes, which hold the router's
   # detours. On the extracted parasitics alone the resizer found no buffering for those nets
   # (makeBufferedNet failed on the worst driver, a 386 fF decode net of the AXI4-Lite slave, in run 006);
