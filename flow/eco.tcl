@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 set_routing_resources
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir eco_lib.tcl]
-time_scan_enable
 
 # EXTRACTED TIMING
 # The routed database's parasitics come from a session of their own, read at both corners.
@@ -48,11 +47,6 @@ if {$missed} {
   # since it rebuilds the scan enable tree.
   set before [cell_snapshot]
   global_route -start_incremental
-  rebuild_scan_enable_tree
-  # The estimate below reads the global routes only while every net has one, so the tree's new nets are
-  # routed first.
-  global_route -end_incremental -allow_congestion
-  global_route -start_incremental
   # Slew and capacitance are repaired on the routed design's global routes, which hold the router's
   # detours. On the extracted parasitics alone the resizer found no buffering for those nets
   # (makeBufferedNet failed on the worst driver, a 386 fF decode net of the AXI4-Lite slave, in run 006);
@@ -83,6 +77,11 @@ if {$missed} {
   # 0.2 ns to cover that.
   repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap" -repair_tns 100
   puts "antenna diodes inserted: [insert_antenna_diodes $antenna_pins antenna_diode]"
+
+  # The scan enable tree is rebuilt after the repairs, whose estimate reads the global routes only while
+  # every net has one, and its setup is timed from then on.
+  rebuild_scan_enable_tree
+  time_scan_enable
 
   reroute_changes $before 10_eco
   puts [format "decap in all: %.3f nF" [expr {[decap_pf] / 1000}]]

@@ -417,7 +417,7 @@ proc rebuild_scan_enable_tree {} {
       set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
       set y [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
       foreach master [list [$db findMaster sg13g2_dlygate4sd3_1] [$db findMaster sg13g2_dlygate4sd3_1] \
-        [lindex $masters 2]] {
+        [$db findMaster sg13g2_buf_16]] {
         set buffer [odb::dbInst_create $block $master scan_enable_tree_$created]
         set net [odb::dbNet_create $block scan_enable_tree_${created}_net]
         incr created
