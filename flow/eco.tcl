@@ -45,6 +45,17 @@ if {$missed} {
   # Cells that the repair leaves alone are locked while the new and resized ones are legalized, and every
   # net on a cell that changed or moved is routed again (flow/eco_lib.tcl, REROUTE). The round always runs,
   # since it rebuilds the scan enable tree.
+  # Fill comes out first. repair_design legalizes the buffers that it adds while it runs, and with fill on
+  # every free site of run 031's routed database it found no place for 140 cells (DPL-0036). The decap
+  # stays, and the final stage fills the free sites again.
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
+  puts "fill cells removed: $fill_removed"
   set before [cell_snapshot]
   global_route -start_incremental
   # Slew and capacitance are repaired on the routed design's global routes, which hold the router's
