@@ -277,17 +277,27 @@ ci: ci-function ci-flow ci-early check-floorplan-selftest current-density-selfte
   antenna-strict-selftest lanes-selftest
 
 # SIGN-OFF
-# The sign-off command first, then the project's own checks on the same design. Every step runs even when
-# an earlier one fails, and the target fails if any of them did.
+# The sign-off command runs beside the project's own checks, which follow one another. Current density reads
+# the sign-off run's IR result, so it comes last. Every step runs even when an earlier one fails, and the
+# target fails if any of them did.
 SIGNOFF_OUT := build/signoff/tdp_top
-OWN_CHECKS := check-floorplan clock-report scan-flush reset-x current-density antenna-strict filled-timing \
+OWN_CHECKS := check-floorplan clock-report scan-flush reset-x antenna-strict filled-timing \
   filled-timing-selftest density-windows
+OWN_CHECKS_AFTER := current-density
 
 .PHONY: signoff power-taps
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 12 --out $(SIGNOFF_OUT) || status=1; \
+	rm -f $(BUILD)/signoff_run.status; \
+	( signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 10 --out $(SIGNOFF_OUT); \
+	  echo $$? > $(BUILD)/signoff_run.status ) > $(BUILD)/signoff_run.log 2>&1 & \
 	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	wait; \
+	cat $(BUILD)/signoff_run.log; \
+	test "$$(cat $(BUILD)/signoff_run.status 2>/dev/null)" = 0 || { echo "signoff run: FAIL"; status=1; }; \
+	for check in $(OWN_CHECKS_AFTER); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
