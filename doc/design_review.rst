@@ -424,7 +424,11 @@ Project findings
      - Shift mode leaves ``scan_en`` free. The ECO stage rebuilds its tree
        (plan, Clocks, resets and modes) and times it from then on as
        sign-off does. The timing models carry its arcs.
-     - sign-off's shift mode, run 031; ``make views`` and its self-test
+     - sign-off's shift mode, which found the chains on run 031's clock
+       tree database; the rebuilt tree on placement estimates (shift setup
+       +17.10 ns at slow) and in run 031's ECO stage. Sign-off on a layout
+       with the rebuilt tree has not run yet. ``make views`` and its
+       self-test on placement estimates
    * - 35
      - The sustained run's power window was the burst of window 1 during the
        first cell after reset, with no peak search, detection pass or report
@@ -433,5 +437,6 @@ Project findings
      - medium
      - The run loads three windows and takes the window from the burst of
        window 2, at the start of window 1's search (plan, Peak window).
-     - ``test=sustained``; sign-off's power and IR checks and ``make
-       current-density``, run 031
+     - ``test=sustained``. Sign-off's power and IR checks and ``make
+       current-density`` in the new window have not run yet (run 031
+       stopped before sign-off)

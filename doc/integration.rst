@@ -529,7 +529,12 @@ Scan shifts at 25 MHz with ``scan_en`` high, which opens every clock gate
 and disables every SRAM. Chains 0 to 6 hold 861 or 862 ``clk_core``
 flops each (run 030), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
 must pulse both clocks during shift. In functional mode ``scan_en`` must be
-held at 0. The SRAMs' BIST ports are tied off inside the block.
+held at 0. The shift mode's constraints leave ``scan_en`` free and give it
+an input budget of 0 to 10 ns at the 40 ns test clock, for shift and capture
+alike. Release 1.1's layout (run 030) was signed off with ``scan_en`` held
+at 1 in shift, so its ``scan_en`` tree was never timed; a layout built by the
+same stages (run 031's clock tree database) read -11.08 ns of setup there
+at slow. The SRAMs' BIST ports are tied off inside the block.
 
 Spare cells
 -----------

@@ -300,6 +300,16 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 0
      - 0
      - 4.26
+   * - 031
+     - release 1.2 layout: ECO stage with the rebuilt ``scan_en`` tree; the pin ECO stage stopped (DRT-0106), no sign-off
+     - 9209383
+     - -0.542 (ECO stage, in-session extraction)
+     - -1.671
+     - +0.010
+     - 11
+     - 0
+     - 4.26
+
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
 the SRAM column, six placements), run 005 (first full pass and sign-off), run 006 (fixes from run 005 and
@@ -331,4 +341,6 @@ the ECO and final stages made to work around the decap; ``make signoff`` from a 
 the kit's density deck, the setup margin against added wire capacitance, the pins' antenna figures, and the
 cause of run 027's 9 ps), run 029 (trials on run 028: four copies of the pulse-0 flag, the phasor loops'
 clock delayed, the fill's shapes and spacings, and whether sign-off's extraction reads fill), run 030
-(release 1.1: fill, the loops' clock, filled timing and antenna figures in the abstract).
+(release 1.1: fill, the loops' clock, filled timing and antenna figures in the abstract), run 031
+(release 1.2's layout: ``scan_en`` timed in shift, its tree rebuilt in the ECO stage, stopped in the pin
+ECO stage).

@@ -15,6 +15,9 @@ macros.
 
 ## Targets and results
 
+The table gives release 1.1's results (run 030, commit `3956436`). Release
+1.2's layout has not reached sign-off yet (below).
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 (24,576 at one lane, 8,192 at three, `make lanes`) | `test=sustained`, run 003, 6fc0112; lane counts 8b18bee |
@@ -40,6 +43,61 @@ macros.
 | DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 030, 3956436 |
 | density | the kit's 25% in every 800 um window | every window of Activ and Metal1 to TopMetal1 at 26.38% or more (`make density-windows`); TopMetal2 is the chip's | run 030, 3956436 |
 | timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | +0.045 ns with the fill on `VSS` (`make filled-timing`), missed by 0.018 ns; hold +0.038 ns at fast | run 030, 3956436 |
+
+## Release 1.2
+
+Release 1.2 mends two faults of the AXI4-Lite slave, times `scan_en` in shift
+mode, and takes the power window at the peak load. Its RTL, testbench,
+constraints and flow are on `main`; its layout is not finished. Run 031
+(`runs/031-release-1.2.rst`) built it from a clean clone through the ECO
+stage, and the pin ECO stage's first pass stopped at its reroute (`[ERROR
+DRT-0106] Component pin 11_pin_eco_1_antenna_diode_3/X not found`): nets of
+that session list pins of cells that are gone. There is no release 1.2 GDS,
+sign-off run or hand-off view yet.
+
+Mended in release 1.2, in the sources and the flow:
+
+- A write or read that `rst_cfg_n` cut off before its handshake was carried
+  out. The slave now passes an access on only at an edge where its handshake
+  takes place and the reset pin is high (`test=reset_cfg`).
+- `cfg_bresp[0]` and `cfg_rresp[0]` kept their power-up value until the first
+  response. Both are a constant 0 in the RTL; every bench run and `make
+  reset-x` check them after reset.
+- `scan_en` was timed in no sign-off mode, since shift held it at 1. Shift
+  now leaves it free and times shift, capture and `scan_en` itself at the
+  test clock. That found `scan_en`'s fanout built as chains of up to 101
+  `sg13g2_buf_1` (setup -11.08 ns at slow on the clock tree database), which
+  the ECO stage now rebuilds as a balanced tree (plan, Clocks, resets and
+  modes). The timing models carry `scan_en`'s arcs.
+- The sustained run's power window was the burst of window 1 during the first
+  cell after reset. It is now window 2's burst at the start of window 1's
+  search, with window 0's last peak search, detection pass and report beats
+  (plan, Peak window).
+- Eight statements of the interface note made exact: cell time and
+  `CELL_CYCLES`, the `ZOOM_STEP` reset value, slave latency, the start of a
+  window's search, counter timing, the core reset at the slave, stop, and
+  window parity.
+
+The bench runs, mutants and coverage pass on the release 1.2 RTL
+(`signoff run --only lock,design,bench,mutants,coverage`: 16 of 16 bench
+items, mutants 29 of 30 and 18 of 20 in control, coverage 100% of lines and
+branches), run beside run 031's layout, where sign-off counted 48 s for the
+bench runs against its guide of 40 s (30.1 s of Verilator time alone). No
+ECO script or metal patch of an earlier layout is kept in the tree.
+
+Open in release 1.2:
+
+- The pin ECO stage's stop above, and with it the final stage, GDS, `make
+  signoff`, the release run and the views. At the ECO stage's end, setup at
+  slow read -0.542 ns (10 endpoints, `read_addr` into `read_data`) on its own
+  extraction.
+- `scan_en` in release 1.1's layout. Release 1.1 was built by the same
+  stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
+  tree was never timed. On run 031's clock tree database, built the same
+  way, `scan_en` reached its loads up to 53 ns after the launch edge at slow
+  (setup -11.08 ns against its 10 ns budget in the 40 ns shift period).
+- Power, static drop and current density in the new peak window have not
+  been measured.
 
 ## Release 1.1
 
@@ -80,12 +138,9 @@ Closed in release 1.1:
 
 Open:
 
-- The sustained run's power window is the burst of window 2, where the
-  search of window 1 begins while the last peak search, the detection pass
-  and the report beats of window 0 run (plan, Peak window). Power, drop and
-  current density were measured up to run 030 in the earlier window, the
-  burst of window 1 during the first cell after reset, and have not been
-  measured in the present one.
+- Power, drop and current density were measured up to run 030 in the
+  earlier power window, the burst of window 1 during the first cell after
+  reset.
 - Setup with the fill is +0.045 ns at slow, under release 1.0's +0.063 ns,
   and hold at fast is +0.040 ns (+0.050 ns in release 1.0). The loops' clock
   delay won back 0.24 ns of skew, and the repairs after it lengthened the
@@ -121,7 +176,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lanes-selftest` | reads the RTL in Yosys and Verilator at `LANES` 0 to 4, and fails unless 1 to 3 are taken and 0 and 4 are refused by the range check |
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
 | `make final gds` | clock trees, global and detailed route, fill cells, the ECO stage, the pin ECO stage, final database with its metal fill, and GDS with its Activ fill |
-| `make signoff` | everything above, then `signoff run signoff/tdp_top.toml` and the project's own checks |
+| `make signoff` | everything above, then `signoff run signoff/tdp_top.toml` beside the project's own checks, and current density on its IR result |
 | `make views` | hand-off views after `make signoff`: GDS, routed database, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC per mode, and the IR drop map and current density at 1.25 times the peak load |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, utilization at the start of placement included, and counts the spare cells |
 | `make clock-report` | skew and insertion delay of each clock at registers and SRAM pins, slow and fast |
