@@ -133,14 +133,21 @@ their cells' masters after each step, found 6 such pins already after the
 SRAM output buffers, the first cells that the pass adds (for example
 ``sram_output_buffer_356910`` pins ``B`` and ``Y`` on ``_076991_`` and
 ``_077013_``), and 45 before the reroute, 38 of them on the diode above.
-The ECO stage's and the route stage's databases, read alone, hold no such
-pin. So some nets of the session still list the pins of cells that are gone,
-and a new cell that takes over the freed entry shows them under its own
-name. Which step leaves them was not found. The stage's own steps in that
-pass do not remove cells before the SRAM output buffers; the ECO stage
-before it removed the ``scan_en`` tree (buffers, delay cells and diodes) and
-its repairs swapped pins, and the earlier stages did the same, so the entries
-may have been freed in any of them.
+The ECO stage's database carries them hidden: read alone it lists none, but
+3,000 ``sg13g2_buf_4`` created in a fresh session on it show 4 (``probe_2``
+with pins ``B`` and ``Y`` on ``_076991_`` and ``_077013_``, ``probe_5`` on
+``_077166_`` and ``u_term_mul.im_save[20]``), against none on the route
+stage's database. So nets keep entries of pins whose cell is gone, and a
+new cell that takes over the freed entry shows them under its own name.
+Copies of the ECO stage stopped after its design repair, hold repair, setup
+repair, and diodes with the ``scan_en`` tree, each saved and given the same
+3,000 cells, showed none. The entries most likely come from the round's
+reroute step (room made by removing fill and decap, legalization, global and
+detailed route) or from the stage's last steps. That is not proved, since
+3,000 new cells take only some of the freed entries, and it was not traced
+further.
+The pin ECO stage's own steps remove no cell before the SRAM output
+buffers.
 
 Not run
 -------
