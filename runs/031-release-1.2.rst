@@ -149,6 +149,14 @@ further.
 The pin ECO stage's own steps remove no cell before the SRAM output
 buffers.
 
+Run 027 met the same stop once, with fill added inside an ECO round, and a
+name lookup in odb's instance table that never ended; since then the final
+stage reads the pin ECO stage's database through DEF, which builds odb's
+tables anew (``flow/final.tcl``). The pin ECO stage still reads the ECO
+stage's database itself. Reading it through DEF as well, with the global
+routes' guides written and read beside it for the incremental global route,
+is the fix that follows from this; it was not tried in this run.
+
 Not run
 -------
 
