@@ -122,10 +122,10 @@ $(BUILD)/10_eco.spef: $(BUILD)/10_eco.spef.sha
 	  || (tail -20 $(BUILD)/10_eco.spef.log; exit 1)
 
 $(BUILD)/11_pin_eco.sha: $(BUILD)/10_eco.odb FORCE
-	$(call stamp,$@,$< flow/pin_eco.tcl flow/eco_lib.tcl flow/sites_lib.tcl flow/clock_lib.tcl flow/macro_paths.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/pin_eco.tcl flow/write_def.tcl flow/eco_lib.tcl flow/sites_lib.tcl flow/clock_lib.tcl flow/macro_paths.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
 
 # Passes of flow/pin_eco.tcl: the first starts from the ECO stage's database and extraction, each next one
-# from the last one's database and in-session extraction. Another pass runs while the last one leaves items
+# from the last one's database and in-session extraction, each read through DEF (flow/pin_eco.tcl). Another pass runs while the last one leaves items
 # open (11_pin_eco_N.open), four at the most; the last pass's database is the stage's result.
 PIN_ECO_PASSES := 4
 $(BUILD)/11_pin_eco.odb: $(BUILD)/11_pin_eco.sha $(BUILD)/10_eco.spef
@@ -134,6 +134,8 @@ $(BUILD)/11_pin_eco.odb: $(BUILD)/11_pin_eco.sha $(BUILD)/10_eco.spef
 	for pass in $$(seq 1 $(PIN_ECO_PASSES)); do \
 	  to=11_pin_eco_$$pass; \
 	  echo "pin ECO pass $$pass from $$from"; \
+	  DEF_STAGE=$$from $(OPENROAD) flow/write_def.tcl > $(BUILD)/$$from.def.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$from.def.log; exit 1; }; \
 	  PIN_ECO_FROM=$$from PIN_ECO_SPEF=$$spef PIN_ECO_TO=$$to $(OPENROAD) flow/pin_eco.tcl \
 	    > $(BUILD)/$$to.log 2>&1 || { tail -20 $(BUILD)/$$to.log; exit 1; }; \
 	  test -f $(BUILD)/$$to.open || { echo "pin ECO pass $$pass wrote no $$to.open"; exit 1; }; \

@@ -14,7 +14,29 @@ foreach name {PIN_ECO_FROM PIN_ECO_SPEF PIN_ECO_TO} {
 }
 set from $::env(PIN_ECO_FROM)
 set to $::env(PIN_ECO_TO)
-load_stage $from
+
+# DESIGN FROM DEF
+# As in the final stage, the design is read from DEF with the global routes' guides beside it. The ECO
+# sessions leave nets in odb that still list pins of removed cells, hidden until a new cell takes over the
+# freed entry: in run 031 this stage's first added cells did so, and the router stopped with DRT-0106 on a
+# pin that the new cell does not have. DEF carries neither dont_touch nor the supply connection rules.
+read_def $build_dir/$from.def
+read_guides $build_dir/$from.guide
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+read_constraints $::env(SDC_FILE)
+read_constraints [file join $flow_dir scan_free.sdc]
+set_max_transition $flow_max_transition [current_design]
+set_dont_use $dont_use_cells
+set_wire_parasitics
 
 # PIN ECO ON EXTRACTED WIRES
 # The ECO stage repairs slew and capacitance on global-route estimates and reroutes what it changed. This
