@@ -155,7 +155,11 @@ stage reads the pin ECO stage's database through DEF, which builds odb's
 tables anew (``flow/final.tcl``). The pin ECO stage still reads the ECO
 stage's database itself. Reading it through DEF as well, with the global
 routes' guides written and read beside it for the incremental global route,
-is the fix that follows from this; it was not tried in this run.
+is the fix that follows from this. On the ECO stage's database, read
+through DEF with its guides, the incremental global route's estimate ran
+and 3,000 new cells showed no stray pin. The pin ECO stage now reads each
+pass so (``3489246``), and was started again on this run's ECO database;
+its outcome is not part of this record.
 
 Not run
 -------
