@@ -158,8 +158,10 @@ routes' guides written and read beside it for the incremental global route,
 is the fix that follows from this. On the ECO stage's database, read
 through DEF with its guides, the incremental global route's estimate ran
 and 3,000 new cells showed no stray pin. The pin ECO stage now reads each
-pass so (``3489246``), and was started again on this run's ECO database;
-its outcome is not part of this record.
+pass so (``3489246``). Started again on this run's ECO database at 14:32
+UTC, its first pass added its cells (103 diodes among them), rerouted 1,484
+nets and went into detailed routing at 14:50 without the stop. The rest of
+the stage and everything after it are not part of this record.
 
 Not run
 -------

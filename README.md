@@ -91,7 +91,9 @@ Open in release 1.2:
   signoff`, the release run and the views. The ECO stage's database hides
   net entries of removed cells, as run 027's did before the final stage
   took its design from DEF. The pin ECO stage now reads each pass through
-  DEF as well, which has not yet been carried through to a GDS. At the ECO stage's end, setup at
+  DEF as well: its first pass on run 031's ECO database then reached
+  detailed routing without the stop, but the stage has not yet been carried
+  through to a GDS. At the ECO stage's end, setup at
   slow read -0.542 ns (10 endpoints, `read_addr` into `read_data`) on its own
   extraction.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
