@@ -23,7 +23,7 @@ endef
 SETUP := flow/setup.tcl flow/checks.tcl
 CONSTRAINTS := flow/scan_free.sdc constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc
 
-.PHONY: all synth scan floorplan pdn global-place place cts route detail eco pin-eco final gds clock-report clock-report-selftest ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth scan floorplan pdn global-place place cts route detail eco pin-eco setup-eco final gds clock-report clock-report-selftest ci-flow check-floorplan check-floorplan-selftest clean FORCE
 all: place $(BUILD)/1_synth_units.rpt
 
 synth: $(BUILD)/1_synth.odb $(BUILD)/1_synth_units.rpt
@@ -37,6 +37,7 @@ route: $(BUILD)/8_grt.odb
 detail: $(BUILD)/9_route.odb
 eco: $(BUILD)/10_eco.odb
 pin-eco: $(BUILD)/11_pin_eco.odb
+setup-eco: $(BUILD)/12_setup_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -146,13 +147,29 @@ $(BUILD)/11_pin_eco.odb: $(BUILD)/11_pin_eco.sha $(BUILD)/10_eco.spef
 	if test -s $(BUILD)/$$from.open; then echo "WARNING: pin ECO ends with items open:"; cat $(BUILD)/$$from.open; fi; \
 	cp $(BUILD)/$$from.odb $(BUILD)/11_pin_eco.odb.new && mv $(BUILD)/11_pin_eco.odb.new $(BUILD)/11_pin_eco.odb
 
-$(BUILD)/final.sha: $(BUILD)/11_pin_eco.odb FORCE
-	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl $(SETUP) $(CONSTRAINTS))
+$(BUILD)/11_pin_eco.spef.sha: $(BUILD)/11_pin_eco.odb FORCE
+	$(call stamp,$@,$< flow/extract.tcl $(SETUP))
 
-# The final stage reads the pin ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF).
-$(BUILD)/final.odb: $(BUILD)/final.sha
+$(BUILD)/11_pin_eco.spef: $(BUILD)/11_pin_eco.spef.sha
+	EXTRACT_STAGE=11_pin_eco $(OPENROAD) flow/extract.tcl > $(BUILD)/11_pin_eco.spef.log 2>&1 \
+	  || (tail -20 $(BUILD)/11_pin_eco.spef.log; exit 1)
+
+$(BUILD)/12_setup_eco.sha: $(BUILD)/11_pin_eco.odb FORCE
+	$(call stamp,$@,$< flow/setup_eco.tcl flow/write_def.tcl flow/eco_lib.tcl flow/sites_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
+
+# The setup ECO stage reads the pin ECO's result from DEF, with its guides and extraction (flow/setup_eco.tcl).
+$(BUILD)/12_setup_eco.odb: $(BUILD)/12_setup_eco.sha $(BUILD)/11_pin_eco.spef
 	DEF_STAGE=11_pin_eco $(OPENROAD) flow/write_def.tcl > $(BUILD)/11_pin_eco.def.log 2>&1 \
 	  || (tail -20 $(BUILD)/11_pin_eco.def.log; exit 1)
+	$(OPENROAD) flow/setup_eco.tcl > $(BUILD)/12_setup_eco.log 2>&1 || (tail -20 $(BUILD)/12_setup_eco.log; exit 1)
+
+$(BUILD)/final.sha: $(BUILD)/12_setup_eco.odb FORCE
+	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl $(SETUP) $(CONSTRAINTS))
+
+# The final stage reads the setup ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF).
+$(BUILD)/final.odb: $(BUILD)/final.sha
+	DEF_STAGE=12_setup_eco $(OPENROAD) flow/write_def.tcl > $(BUILD)/12_setup_eco.def.log 2>&1 \
+	  || (tail -20 $(BUILD)/12_setup_eco.def.log; exit 1)
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 
 $(BUILD)/final.gds.sha: $(BUILD)/final.odb FORCE

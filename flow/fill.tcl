@@ -64,17 +64,17 @@ density_fill -rules $build_dir/fill_rules.json
 # Fill next to the wires of the paths with least setup margin costs the block its margin: with fill on VSS,
 # run 028's worst path lost 0.078 ns. Fill is therefore taken away again within 2 um of every wire of a net
 # on a setup path with less than 0.3 ns of slack at slow, and within 1 um of it on the layers above and
-# below. The slack is read on the last pin ECO pass's extraction at sign-off's slow corner, since the final
+# below. The slack is read on the setup ECO stage's extraction at sign-off's slow corner, since the final
 # database cannot be extracted before it is saved.
 set timed_distance 2.0
 set timed_distance_across 1.0
 set timed_slack 0.3
-set passes [lsort -dictionary [glob -nocomplain $build_dir/11_pin_eco_*_session.slow.spef]]
-if {![llength $passes]} {
-  error "timed fill: no pin ECO extraction in $build_dir"
+set timed_spef $build_dir/12_setup_eco_session.slow.spef
+if {![file exists $timed_spef]} {
+  error "timed fill: no setup ECO extraction in $build_dir"
 }
-read_spef -corner slow [lindex $passes end]
-puts "timed fill: slack from [file tail [lindex $passes end]]"
+read_spef -corner slow $timed_spef
+puts "timed fill: slack from [file tail $timed_spef]"
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
