@@ -157,11 +157,29 @@ $(BUILD)/11_pin_eco.spef: $(BUILD)/11_pin_eco.spef.sha
 $(BUILD)/12_setup_eco.sha: $(BUILD)/11_pin_eco.odb FORCE
 	$(call stamp,$@,$< flow/setup_eco.tcl flow/write_def.tcl flow/eco_lib.tcl flow/sites_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
 
-# The setup ECO stage reads the pin ECO's result from DEF, with its guides and extraction (flow/setup_eco.tcl).
+# Passes of flow/setup_eco.tcl: the first starts from the pin ECO's result and its extraction, each next one
+# from the last one's database and in-session extraction, each read through DEF. Another pass runs while the
+# last one ends with a setup or hold miss (12_setup_eco_N.open), three at the most; the last pass's database
+# and slow-corner extraction are the stage's result.
+SETUP_ECO_PASSES := 3
 $(BUILD)/12_setup_eco.odb: $(BUILD)/12_setup_eco.sha $(BUILD)/11_pin_eco.spef
-	DEF_STAGE=11_pin_eco $(OPENROAD) flow/write_def.tcl > $(BUILD)/11_pin_eco.def.log 2>&1 \
-	  || (tail -20 $(BUILD)/11_pin_eco.def.log; exit 1)
-	$(OPENROAD) flow/setup_eco.tcl > $(BUILD)/12_setup_eco.log 2>&1 || (tail -20 $(BUILD)/12_setup_eco.log; exit 1)
+	rm -f $(BUILD)/12_setup_eco_*.open
+	@from=11_pin_eco; spef=$(BUILD)/11_pin_eco.spef; \
+	for pass in $$(seq 1 $(SETUP_ECO_PASSES)); do \
+	  to=12_setup_eco_$$pass; \
+	  echo "setup ECO pass $$pass from $$from"; \
+	  DEF_STAGE=$$from $(OPENROAD) flow/write_def.tcl > $(BUILD)/$$from.def.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$from.def.log; exit 1; }; \
+	  SETUP_ECO_FROM=$$from SETUP_ECO_SPEF=$$spef SETUP_ECO_TO=$$to $(OPENROAD) flow/setup_eco.tcl \
+	    > $(BUILD)/$$to.log 2>&1 || { tail -20 $(BUILD)/$$to.log; exit 1; }; \
+	  test -f $(BUILD)/$$to.open || { echo "setup ECO pass $$pass wrote no $$to.open"; exit 1; }; \
+	  from=$$to; spef=$(BUILD)/$$to.session.spef; \
+	  if ! test -s $(BUILD)/$$to.open; then break; fi; \
+	  echo "setup ECO pass $$pass leaves open:"; cat $(BUILD)/$$to.open; \
+	done; \
+	if test -s $(BUILD)/$$from.open; then echo "WARNING: setup ECO ends with timing open:"; cat $(BUILD)/$$from.open; fi; \
+	cp $(BUILD)/$${from}_session.slow.spef $(BUILD)/12_setup_eco_session.slow.spef && \
+	cp $(BUILD)/$$from.odb $(BUILD)/12_setup_eco.odb.new && mv $(BUILD)/12_setup_eco.odb.new $(BUILD)/12_setup_eco.odb
 
 $(BUILD)/final.sha: $(BUILD)/12_setup_eco.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl $(SETUP) $(CONSTRAINTS))

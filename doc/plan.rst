@@ -523,7 +523,7 @@ joined to ``VSS``, run 028's worst path at slow lost 0.078 ns. So the fill is
 timed. After ``density_fill``, every fill shape within 2 um of a wire of a
 net on a setup path with less than 0.3 ns of slack at slow is taken away
 again, and on the layers above and below within 1 um. The slack comes from
-the last pin ECO pass's extraction at sign-off's slow corner. On run 028's
+the setup ECO stage's extraction at sign-off's slow corner. On run 028's
 database this took away 57,321 of 617,409 fill shapes around 1,326
 nets, and the worst path with the fill on ``VSS`` read +0.051 ns against
 +0.063 ns without fill.

@@ -13,8 +13,17 @@ set ::clock_tree_built 1
 # repairs hold and setup as the pin ECO does, and reroutes what changed. With setup within the margin it
 # saves the design unchanged. On the third pin ECO pass of run 031 the buffers (19 at 0.6 ns) took the
 # estimate from -0.198 to -0.014 ns, and sizing to +0.040 ns.
-set from 11_pin_eco
-set to 12_setup_eco
+# The stage runs in passes (Makefile): the first from the pin ECO's result and its extraction, each next one
+# from the last pass's database and in-session extraction, while a pass ends with a setup or hold miss
+# (WHAT IS LEFT OPEN, at the end), three at the most. In run 031 the first pass ended at -0.005 ns at slow
+# on one phasor loop path, where its estimate had read +0.040 ns.
+foreach name {SETUP_ECO_FROM SETUP_ECO_SPEF SETUP_ECO_TO} {
+  if {![info exists ::env($name)]} {
+    error "setup_eco.tcl needs $name"
+  }
+}
+set from $::env(SETUP_ECO_FROM)
+set to $::env(SETUP_ECO_TO)
 set setup_margin 0.2
 set hold_margin 0.05
 set slow_driver_slew 0.6
@@ -55,7 +64,7 @@ proc read_scaled_spef {spef name} {
     read_spef -corner $corner $scaled
   }
 }
-read_scaled_spef $build_dir/$from.spef ${to}_start
+read_scaled_spef $::env(SETUP_ECO_SPEF) ${to}_start
 report_stage ${to}_before
 
 # SLOW DRIVERS ON SETUP PATHS
@@ -154,9 +163,28 @@ check_supply_pins
 
 save_stage $to
 # The report reads an extraction made here after the database is saved, since extraction drops the
-# router's patches. Timed fill in the final stage reads it (flow/fill.tcl).
+# router's patches. Timed fill in the final stage reads the last pass's (flow/fill.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build_dir/$to.session.spef
 read_scaled_spef $build_dir/$to.session.spef ${to}_session
 report_stage $to
+
+# WHAT IS LEFT OPEN
+# Each clock, corner and check with negative slack after this pass, one a line, in ${to}.open; the Makefile
+# runs another pass while the file is not empty.
+set left_open {}
+foreach clock {clk_core clk_cfg} {
+  foreach {corner side check} {slow max setup fast min hold slow min hold} {
+    lassign [clock_slack $clock $corner $side] worst total count
+    if {$worst < 0.0} {
+      lappend left_open [format "%s %s %s %.3f ns, %d endpoints" $clock $corner $check $worst $count]
+    }
+  }
+}
+set channel [open $build_dir/$to.open w]
+foreach line $left_open {
+  puts $channel $line
+}
+close $channel
+puts "after the setup ECO, items open: [llength $left_open]"
