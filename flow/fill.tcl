@@ -83,7 +83,17 @@ foreach path [find_timing_paths -corner slow -path_delay max -slack_max $timed_s
     -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    foreach net [get_nets -quiet -of_objects $pin] {
+    # A port's pin gives no net of its own (NULL, on an input port path of run 031): its net has the port's
+    # name.
+    if {[$pin is_top_level_port]} {
+      set nets [get_nets -quiet [get_full_name $pin]]
+    } else {
+      set nets [get_nets -quiet -of_objects $pin]
+    }
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        error "timed fill: no net at [get_full_name $pin]"
+      }
       dict set critical [get_full_name $net] 1
     }
   }
