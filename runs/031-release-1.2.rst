@@ -1,5 +1,5 @@
-Run 031: release 1.2 layout, stopped in the pin ECO stage
-==========================================================
+Run 031: release 1.2 layout
+===========================
 
 Run 031 lays out release 1.2: the AXI4-Lite slave's two mends, ``scan_en``
 timed in shift mode, and the power window at the peak load. It ran in the
@@ -14,8 +14,16 @@ the clone before the stage that reads it ran:
    which rebuilt from the ECO stage, whose stamp had changed. The fourth
    start (``9209383``, 12:29 UTC) went through.
 3. The ECO stage passed at ``9209383`` (12:29 to 13:33 UTC). The first pass
-   of the pin ECO stage stopped at its reroute (below), so the run has no
-   final database, GDS or sign-off.
+   of the pin ECO stage stopped at its reroute (below). With the stage
+   reading each pass through DEF (``3489246``), ``make gds`` ran the stage
+   again from its first pass, 15:17 to 19:19 UTC.
+4. The pin ECO stage ended at -0.182 ns of setup at slow. The setup ECO
+   stage was written for it (``4950df1``); its single pass ended at
+   -0.005 ns, and ``make signoff`` was stopped in the final stage. The stage
+   now runs in passes (``aa4b58b``), and ``make signoff`` ran again at that
+   commit from the setup ECO stage on, 19:50 UTC. Its final stage stopped in
+   timed fill (below); with that mended (``fdb3290``), ``make signoff`` ran
+   again from the final stage at 21:13 UTC.
 
 No file that the stages before the ECO stage read changed after
 ``983d233`` (their stamps hash the same content), so those databases equal a
@@ -163,16 +171,129 @@ UTC, its first pass added its cells (103 diodes among them), rerouted 1,484
 nets and went into detailed routing at 14:50 without the stop. The rest of
 the stage and everything after it are not part of this record.
 
+The pin ECO stage
+-----------------
+
+Read through DEF, the stage ran its four passes without a stop. Each pass
+reads the last one's extraction; the figures are each pass's own report at
+slow (setup) and fast (hold), on its extraction made after the save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass (UTC)
+     - cells added (fill and decap taken out to make room counted against
+       them), nets rerouted
+     - setup at slow
+     - hold at fast
+     - items left open
+   * - 1 (15:17 to 16:41)
+     - -1,031, 1,484 (103 diodes); then 21 and 4 nets in two antenna rounds
+     - -0.304 ns, 29 endpoints
+     - +0.038 ns
+     - 30 (SRAM pins within their 30% margin)
+   * - 2 (16:42 to 17:37)
+     - -161, 179; then 2 nets
+     - -0.237 ns, 19
+     - +0.040 ns
+     - 4
+   * - 3 (17:38 to 18:37)
+     - -53, 47; then 1 net
+     - -0.198 ns, 35
+     - +0.048 ns
+     - 2
+   * - 4 (18:38 to 19:19)
+     - -72, 62
+     - -0.182 ns, 26
+     - +0.052 ns
+     - 1: ``u_pulse_buffer.u_bank_a0.u_macro/A_CLK`` within its slew margin
+       (a clock tap, which the stage leaves to the clock stage)
+
+The stage repairs setup by sizing up and pin swaps only. Each pass's own
+estimate after its repair read -0.145, -0.024, +0.007 and -0.048 ns, and the
+reroutes gave back 0.13 to 0.21 ns. The worst paths ran through gates of the
+kit's only size on heavy wires, which sizing cannot mend: an
+``sg13g2_o21ai_1`` driving 440 um of wire (0.10 pF) into
+``g_lane[0].u_lane.rate_d[24]``, with 1.53 ns of slew and 1.29 ns of delay
+at slow, unchanged through all four passes; and in the phasor loops
+``sg13g2_nor2_2``, ``sg13g2_xnor2_1`` and ``sg13g2_a221oi_1`` gates at 0.6 to
+0.7 ns of slew on the paths from each lane's ``first`` flag into the
+multipliers.
+
+The setup ECO stage
+-------------------
+
+``flow/setup_eco.tcl`` reads the pin ECO's result through DEF with its
+guides and extraction, puts an ``sg13g2_buf_4`` beside every driver on a
+setup path under the 0.2 ns margin whose slew at slow is over 0.6 ns, then
+repairs hold and setup as the pin ECO does and reroutes what changed.
+
+Two things were found while it was written, on copies of the pin ECO's
+second and third passes:
+
+- The resizer's buffer move could not be used: ``repair_timing`` with
+  ``buffer`` in its sequence stopped with ``[ERROR RSZ-0074] Failed to build
+  tree from global routes`` on the guides read from file, as the ECO stage's
+  ``repair_design`` had (ECO stage, start 2).
+- After ``insert_buffer -net``, the driver drives a new net into the buffer
+  and the buffer the old net, and the old net's extraction no longer fits
+  it. Without an estimate of both nets the timer read the buffered path
+  0.21 ns worse instead of 1.0 ns better, and the repair after it worked on
+  false figures. The stage estimates both nets (``est::estimate_parasitic_net``).
+  ``insert_buffer`` stopped in the detailed placer with signal 8 when it ran
+  after ``est::set_parasitics_src detailed_routing``, so the stage sets that
+  after its buffers.
+
+On the third pin ECO pass, 19 drivers were over 0.6 ns on paths under the
+margin; their buffers took the estimate from -0.198 to -0.014 ns, and sizing
+to +0.040 ns.
+
+On the pin ECO's result, the first pass (19:24 to 19:47 UTC, ``4950df1``)
+buffered 14 drivers, the ``sg13g2_o21ai_1`` above among them, sized 7 cells
+and swapped pins on 51; its estimate read +0.040 ns, and after its reroute
+of 47 nets its own report read -0.005 ns at slow on one endpoint
+(``g_lane[1].u_lane.u_phasor_gen.u_c_mul.im_save[46]``, from lane 1's
+``first`` flag through an ``sg13g2_a221oi_1`` and ten ``sg13g2_xor2_1``),
+hold +0.052 ns at fast. The stage then got its passes, which end when a pass
+leaves no negative slack.
+
+At ``aa4b58b`` the stage ran two passes. The first (19:52 to 20:18 UTC)
+gave the same figures as the single pass, to the byte in its summary. The
+second (20:19 to 20:50 UTC) buffered 3 more drivers (none on a path under
+0 ns), sized 9 cells, swapped pins on 39 and rerouted 25 nets; its own
+report, on its extraction:
+
+.. code-block:: text
+
+   clock    corner check     wns_ns      tns_ns  endpoints
+   clk_core slow   setup      0.014       0.000          0
+   clk_core fast   hold       0.052       0.000          0
+   clk_core slow   hold       0.179       0.000          0
+   clk_cfg  slow   setup      1.216       0.000          0
+   clk_cfg  fast   hold       0.191       0.000          0
+   clk_cfg  slow   hold       0.888       0.000          0
+   instances 133875, cell area 1230983 um2, macro area 1341927 um2, core 4259580 um2, utilization 60.4%
+
+The final stage then stopped in timed fill with ``[ERROR STA-2204]
+get_property NULL is not an object``: a path with less than 0.3 ns of slack
+now started at an input port (``rst_core_n`` into ``s_ready``, +0.235 ns),
+and a port's pin gives no net of its own. Timed fill takes a port's net by
+its name since ``fdb3290``.
+
+Sign-off
+--------
+
+``make signoff`` at ``fdb3290`` was running when this record was last
+updated; its verdict is not part of it yet.
+
 Not run
 -------
 
-The pin ECO stage's further passes, the final stage, the GDS, ``make
-signoff``, ``make views`` and the release and record runs. The rebuilt
-``scan_en`` tree is timed only on placement estimates (above) and in the
-ECO stage's own session; power, static drop and current density in the new
-peak window were not measured.
+At the last update: the release and record runs of the sign-off command,
+``make views``, ``make ir-map`` and the pictures of this layout.
 
 Stage times (UTC): synthesis to power grid 09:14 to 09:16, global placement
 to 09:33, detailed placement to 09:48, clock stage to 10:26, route stage to
 10:49, detailed route to 11:44, ECO stage (fourth start) 12:29 to 13:33, pin
-ECO pass 1 from 13:35 to its stop at 13:50.
+ECO stage 15:17 to 19:19 (four passes), setup ECO stage 19:49 to 20:50 (two
+passes).

@@ -47,13 +47,14 @@ The table gives release 1.1's results (run 030, commit `3956436`). Release
 ## Release 1.2
 
 Release 1.2 mends two faults of the AXI4-Lite slave, times `scan_en` in shift
-mode, and takes the power window at the peak load. Its RTL, testbench,
-constraints and flow are on `main`; its layout is not finished. Run 031
-(`runs/031-release-1.2.rst`) built it from a clean clone through the ECO
-stage, and the pin ECO stage's first pass stopped at its reroute (`[ERROR
-DRT-0106] Component pin 11_pin_eco_1_antenna_diode_3/X not found`): nets of
-that session list pins of cells that are gone. There is no release 1.2 GDS,
-sign-off run or hand-off view yet.
+mode, and takes the power window at the peak load. Run 031
+(`runs/031-release-1.2.rst`) laid it out from a clean clone. The pin ECO stage,
+now reading each pass through DEF, ran its four passes and ended at -0.182 ns
+of setup at slow; a new setup ECO stage (`flow/setup_eco.tcl`) buffers slow
+drivers on the setup paths and ended, in its second pass, at +0.014 ns at
+slow and +0.052 ns of hold at fast on its own extraction. `make signoff` on
+that layout was running at the last update of this section; its verdict is
+not in this file yet.
 
 Mended in release 1.2, in the sources and the flow:
 
@@ -87,22 +88,15 @@ ECO script or metal patch of an earlier layout is kept in the tree.
 
 Open in release 1.2:
 
-- The pin ECO stage's stop above, and with it the final stage, GDS, `make
-  signoff`, the release run and the views. The ECO stage's database hides
-  net entries of removed cells, as run 027's did before the final stage
-  took its design from DEF. The pin ECO stage now reads each pass through
-  DEF as well: its first pass on run 031's ECO database then reached
-  detailed routing without the stop, but the stage has not yet been carried
-  through to a GDS. At the ECO stage's end, setup at
-  slow read -0.542 ns (10 endpoints, `read_addr` into `read_data`) on its own
-  extraction.
+- Sign-off of release 1.2's layout, the release and record runs, and the
+  hand-off views (`make views`).
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
   tree was never timed. On run 031's clock tree database, built the same
   way, `scan_en` reached its loads up to 53 ns after the launch edge at slow
   (setup -11.08 ns against its 10 ns budget in the 40 ns shift period).
 - Power, static drop and current density in the new peak window have not
-  been measured.
+  been measured; sign-off's power and IR checks measure them.
 
 ## Release 1.1
 
