@@ -257,7 +257,7 @@ of 47 nets its own report read -0.005 ns at slow on one endpoint
 hold +0.052 ns at fast. The stage then got its passes, which end when a pass
 leaves no negative slack.
 
-At ``aa4b58b`` the stage ran two passes. The first (19:52 to 20:18 UTC)
+At ``aa4b58b`` the stage ran two passes. The first (19:49 to 20:18 UTC)
 gave the same figures as the single pass, to the byte in its summary. The
 second (20:19 to 20:50 UTC) buffered 3 more drivers (none on a path under
 0 ns), sized 9 cells, swapped pins on 39 and rerouted 25 nets; its own
