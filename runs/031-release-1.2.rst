@@ -21,9 +21,9 @@ the clone before the stage that reads it ran:
    stage was written for it (``4950df1``); its single pass ended at
    -0.005 ns, and ``make signoff`` was stopped in the final stage. The stage
    now runs in passes (``aa4b58b``), and ``make signoff`` ran again at that
-   commit from the setup ECO stage on, 19:50 UTC. Its final stage stopped in
+   commit from the setup ECO stage on, 19:48 UTC. Its final stage stopped in
    timed fill (below); with that mended (``fdb3290``), ``make signoff`` ran
-   again from the final stage at 21:13 UTC.
+   again from the final stage at 21:02 UTC.
 
 No file that the stages before the ECO stage read changed after
 ``983d233`` (their stamps hash the same content), so those databases equal a
