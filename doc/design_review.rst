@@ -426,8 +426,9 @@ Project findings
        sign-off does. The timing models carry its arcs.
      - sign-off's shift mode, which found the chains on run 031's clock
        tree database; the rebuilt tree on placement estimates (shift setup
-       +17.10 ns at slow) and in run 031's ECO stage. Sign-off on a layout
-       with the rebuilt tree has not run yet. ``make views`` and its
+       +17.10 ns at slow) and in run 031's ECO stage; sign-off's shift mode
+       on run 031's final layout (setup +14.654 ns at slow, ``scan_en`` to
+       ``scan_out[7]``; hold +0.052 ns at fast). ``make views`` and its
        self-test on placement estimates
    * - 35
      - The sustained run's power window was the burst of window 1 during the
@@ -437,6 +438,5 @@ Project findings
      - medium
      - The run loads three windows and takes the window from the burst of
        window 2, at the start of window 1's search (plan, Peak window).
-     - ``test=sustained``. Sign-off's power and IR checks and ``make
-       current-density`` in the new window have not run yet (run 031
-       stopped before sign-off)
+     - ``test=sustained``; sign-off's power and IR checks and ``make
+       current-density`` in the new window on run 031's layout

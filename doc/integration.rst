@@ -205,12 +205,14 @@ causes in how they were written. Each is now fixed in ``views.tcl``:
   ranges make the early arrival 38 to 71 ps shorter at slow and 21 to 47 ps
   at fast, at the same edge. The early views carry it.
 
-The views that ``make views`` wrote from run 030's database, with
-``scan_en`` then held at 0, pass the check at every corner, 976 arcs a
-corner. The largest differences are clock to output arcs of
-``cfg_rdata[7]``: 1.97 ps at slow, 1.80 ps at typical and 1.36 ps at fast
-(against tolerances of 7.8 to 8.4 ps). No arc used more than 25.4% of its
-tolerance. In run 028 the largest difference was 1.65 ps.
+The views that ``make views`` wrote from run 031's database, with
+``scan_en`` free, pass the check at every corner, 1,048 arcs a corner,
+``scan_en``'s own and its arcs to ``scan_out[7:0]`` among them. The largest
+differences are clock to output arcs: ``cfg_rdata[3]`` by 2.40 ps at slow
+and 2.17 ps at typical, and ``cfg_arready`` by 2.02 ps at fast (against
+tolerances of 8.1 to 9.6 ps). No arc used more than 25.8% of its tolerance.
+Run 031's layout did not pass sign-off (README, Release 1.2), and these
+views are of that layout.
 
 No corner took another corner's delays. ``timing_CORNER.rpt`` in the views
 folder lists every arc with both figures, and ``timing.log`` the five arcs
@@ -242,7 +244,7 @@ reaches an SRAM. The views check sums the figures again from the database
 and fails on a difference over 1e-4 um2, on a missing figure and on a
 figure on a pin whose net has none.
 
-Written from run 030's final database, the abstract gives these gate
+Written from run 031's final database, the abstract gives these gate
 areas, each input driving one gate inside the block (two for ``clk_core``):
 
 .. list-table::
@@ -253,28 +255,27 @@ areas, each input driving one gate inside the block (two for ``clk_core``):
      - inputs
      - pins
    * - 0.1092 um2
-     - 131
+     - 135
      - every other connected input: the AXI4-Lite and sample stream inputs,
-       ``rst_cfg_n``, ``scan_en``, ``scan_in[0]``, ``[1]`` and ``[7]``
+       ``r_ready``, both resets, ``scan_en``, ``scan_in[0]`` to ``[2]``,
+       ``[4]`` and ``[7]``
    * - 0.3146 um2
-     - 7
-     - ``clk_cfg``, ``r_ready``, ``scan_in[2]`` to ``[6]``
-   * - 0.7254 um2
-     - 1
-     - ``rst_core_n``
+     - 4
+     - ``clk_cfg``, ``scan_in[3]``, ``[5]`` and ``[6]``
    * - 2.9016 um2
      - 1
      - ``clk_core`` (two ``sg13g2_buf_16``)
 
-24 inputs have a diode at their load, placed by the block's own antenna
-repair, and carry ``ANTENNADIFFAREA`` 2.0154 um2, or 4.0308 um2 for the two
-diodes on ``cfg_wdata[7]`` and ``[24]`` (29 inputs in run 028). The other
-116 connected inputs have no diffusion on their net. ``cfg_awaddr[1:0]`` and
-``cfg_araddr[1:0]`` connect to nothing and carry no figure. Every output
-carries its driver's diffusion: 1.4136 um2 from an ``sg13g2_buf_4`` (76
-pins), 0.6772 um2 from an ``sg13g2_dlygate4sd3_1`` (37) and 0.2992 um2 from
-a tie cell (``cfg_bresp[0]``, ``cfg_rresp[0]``). No output has a gate on its
-net.
+10 inputs have a diode at their load, placed by the block's own antenna
+repair, and carry ``ANTENNADIFFAREA`` 2.0154 um2 (``cfg_bready``,
+``cfg_wdata[5]``, ``[9]``, ``[11]``, ``[13]``, ``[15]`` and ``[18]``,
+``rst_core_n``, ``s_data[25]``), or 4.0308 um2 for the two diodes on
+``cfg_awvalid`` (24 inputs in run 030). The other 130 connected inputs have
+no diffusion on their net. ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]``
+connect to nothing and carry no figure. Every output carries its driver's
+diffusion: 1.4136 um2 from an ``sg13g2_buf_4`` (76 pins), 0.6772 um2 from an
+``sg13g2_dlygate4sd3_1`` (37) and 0.2992 um2 from a tie cell
+(``cfg_bresp[0]``, ``cfg_rresp[0]``). No output has a gate on its net.
 
 The abstract gives no ``ANTENNAPARTIALMETALAREA``, so a check on the
 abstract leaves out the block's own wire to each gate. At the kit's ratio of
@@ -305,24 +306,22 @@ current entering at exactly these twelve points.
      - (246.64, 40.00), (739.92, 40.00), (1233.20, 40.00)
      - (246.64, 2999.12), (739.92, 2999.12), (1233.20, 2999.12)
 
-Run 028, the release run, measured 118.1 mW at the typical corner in the
-power window that the sustained run then had, with its 2.0 nF of decap and
-442 spare cells in place.
-The block's own static drop at that load was 1.17% on VDD and 0.90% on
-VSS, so 1.46% and 1.13% at 1.25 times the load (drop scales with the
-current), against the specification's 2% per rail at 1.25 times. The chip's
-drop in its TopMetal2 straps and bumps adds to these, so the chip has
-0.54% of VDD and 0.87% of VSS left for them at 1.25 times the peak. The
-worst current density at 1.25 times the load was 47.3% of the LEF limit, on
-a VSS Metal1 rail at the mouth of the a2 and a3 pair channel.
+Run 031's sign-off measured 124.8 mW at the typical corner in the sustained
+run's peak window (plan, Peak window): window 2's burst at the start of
+window 1's search, with window 0's last peak search, detection pass and
+report beats beside the lanes and the ingest. The 1.83 nF of decap and 442
+spare cells are in place. The block's own static drop at that load was
+1.11% on VDD (13.32 mV) and 0.97% on VSS (11.61 mV), so 1.39% and 1.21% at
+1.25 times the load (drop scales with the current), against the
+specification's 2% per rail at 1.25 times (``runs/031-ir-map.txt``). The
+chip's drop in its TopMetal2 straps and bumps adds to these, so the chip has
+0.61% of VDD and 0.79% of VSS left for them at 1.25 times the peak.
+The worst current density at 1.25 times the load was 50.5% of the LEF limit,
+on a VDD Metal1 rail at (1121.7, 865.6) um, and 50.2% on VSS (``make
+current-density``, run 031).
 
-That window was the burst of window 1 during the first cell after reset,
-with no peak search or detection pass beside the lanes and the ingest. The
-sustained run now takes its window where the search of a window begins after
-another window, while the earlier window's last peak search and its detection
-pass run (plan, Peak window). Power, drop
-and current density have not been measured in that window, and the block's
-peak load can be higher than the figures above.
+The earlier window (run 030 and before), the burst of window 1 during the
+first cell after reset, measured 118.1 mW in run 028.
 
 The decap leaks 44.8 uW at typical (Liberty), within the power above.
 It lies first where the block's drop is deepest, then beside the clock
@@ -443,7 +442,7 @@ without fill it gave sign-off's figures exactly.
 
 The fill keeps 2 um from the wires of the paths with less than 0.3 ns of
 setup slack at slow, and 1 um on the layers above and below (plan, Fill).
-On run 030:
+On run 031:
 
 .. list-table::
    :header-rows: 1
@@ -453,26 +452,28 @@ On run 030:
      - worst slack
      - path
    * - setup at slow, sign-off (no fill)
-     - +0.070 ns
-     - lane 0's pulse-0 flag into ``u_w_mul.im_save[52]``
+     - +0.014 ns
+     - lane 0's pulse-0 flag into ``u_term_mul.re_save[54]``
    * - setup at slow, fill on ``VSS``
-     - +0.045 ns
-     - the same flag into ``u_w_mul.im_save[51]``
+     - -0.072 ns (missed)
+     - SRAM bank a0 into ``u_pulse_buffer.data_a[252]``, behind bank a0's
+       slow clock pin (README, Release 1.2)
    * - setup at slow, fill on ``VSS``, wires +5%
-     - -0.075 ns
-     - ``u_regs.zoom_step[2]`` into ``u_search_ctrl.u_seed_cmul``
+     - -0.135 ns
+     -
    * - setup at slow, fill on ``VSS``, wires +10%
-     - -0.201 ns
+     - -0.297 ns
      -
    * - hold at fast, sign-off
-     - +0.040 ns
-     - scan hop ``u_bank_b0.data_q[28]`` to ``u_bank_b0.enable_q``
+     - +0.052 ns
+     - bank a1's data register into ``A_DIN[10]``
    * - hold at fast, fill on ``VSS``
-     - +0.038 ns
-     - the same hop
+     - +0.037 ns
+     -
 
-Setup at slow is lost at about 2% more capacitance on every wire, with the
-fill on ``VSS``. Floating fill takes less than this bound.
+Setup at slow is lost with the fill on ``VSS`` in run 031, and in run 030
+it was lost at about 2% more capacitance on every wire. Floating fill takes
+less than this bound.
 
 Hold gains with the added capacitance. The block's setup margin against
 added capacitance, with the fill in, is the figure for the chip's own
@@ -496,23 +497,23 @@ clock tree to the block's insertion delay.
      - fast, mean (min to max), ns
      - count
    * - ``clk_core`` registers
-     - 2.871 (2.625 to 3.123)
-     - 1.310 (1.189 to 1.518)
-     - 6,066
+     - 3.137 (2.909 to 3.676)
+     - 1.450 (1.327 to 1.823)
+     - 6,062
    * - ``clk_core`` SRAM clock pins
-     - 2.399 (2.370 to 2.435)
-     - 1.099 (1.066 to 1.122)
+     - 2.681 (2.592 to 2.720)
+     - 1.234 (1.207 to 1.315)
      - 11
    * - ``clk_cfg`` registers
-     - 2.973 (2.960 to 2.981)
-     - 1.411 (1.400 to 1.418)
+     - 3.183 (3.145 to 3.245)
+     - 1.510 (1.481 to 1.566)
      - 156
 
-The figures are from ``make clock-report`` on run 030's extracted
-parasitics: the SRAM clock pins lead the mean register arrival by 0.436 to
-0.501 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.188 to
-0.244 ns at fast. The ``clk_core`` registers include the 34 spare flops.
-The flops of each lane's phasor loop hang behind 3 (lane 0) or 1 (lane 1)
+The figures are from ``make clock-report`` on run 031's extracted
+parasitics: the SRAM clock pins lead the mean register arrival by 0.417 to
+0.545 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.135 to
+0.243 ns at fast. The ``clk_core`` registers include the 34 spare flops.
+The flops of each lane's phasor loop hang behind 4 (lane 0) or 1 (lane 1)
 extra ``sg13g2_buf_8`` at their clock gate, set by the clock stage to
 balance the loop's paths in and out.
 
@@ -527,14 +528,17 @@ Ports).
 
 Scan shifts at 25 MHz with ``scan_en`` high, which opens every clock gate
 and disables every SRAM. Chains 0 to 6 hold 861 or 862 ``clk_core``
-flops each (run 030), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
+flops each (run 031), and chain 7 holds the 156 ``clk_cfg`` flops, so the tester
 must pulse both clocks during shift. In functional mode ``scan_en`` must be
 held at 0. The shift mode's constraints leave ``scan_en`` free and give it
 an input budget of 0 to 10 ns at the 40 ns test clock, for shift and capture
 alike. Release 1.1's layout (run 030) was signed off with ``scan_en`` held
 at 1 in shift, so its ``scan_en`` tree was never timed; a layout built by the
 same stages (run 031's clock tree database) read -11.08 ns of setup there
-at slow. The SRAMs' BIST ports are tied off inside the block.
+at slow. In run 031's final layout, with the tree rebuilt by the ECO stage,
+sign-off's shift mode reads setup +14.654 ns at slow (``scan_en`` to
+``scan_out[7]``) and hold +0.052 ns at fast. The SRAMs' BIST ports are tied
+off inside the block.
 
 Spare cells
 -----------
@@ -592,10 +596,14 @@ Limits of the hand-off
   block meets except on TopMetal2, the chip's layer (Fill and density).
 - Sign-off's timing does not see the fill; the filled timing is the
   project's own, with the fill on ``VSS`` (Timing with the fill in).
-- The block is signed off (run 030, SIGNOFF PASS) with small timing
-  margins: setup +0.070 ns at slow (+0.045 ns with the fill on ``VSS``) and
-  hold +0.040 ns at fast. Chip-level derates or clock arrival beyond the
-  stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
+- Release 1.2's layout (run 031) is not signed off: SIGNOFF FAIL on the
+  slew at bank a0's clock pin (0.4889 ns at typical against 0.476, 0.4125 ns
+  at fast against 0.38), and setup with the fill on ``VSS`` misses by
+  0.072 ns at slow. Its timing margins without fill are small: setup
+  +0.014 ns at slow and hold +0.052 ns at fast. Release 1.1 (run 030) is the
+  last signed-off layout (SIGNOFF PASS, setup +0.070 ns at slow). Chip-level
+  derates or clock arrival beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are
+  not covered.
 - The models' setup and hold arcs are scalar, taken at zero input slew.
   With the specification's ``sg13g2_buf_2`` at every input, flat setup
   is 17 to 92 ps larger at slow and 5 to 26 ps at fast, and hold 15 to 82 ps
@@ -613,7 +621,7 @@ Limits of the hand-off
 Not checked
 -----------
 
-These were not run on release 1.1, and nothing in this note stands for
+These were not run on release 1.2, and nothing in this note stands for
 them:
 
 - Timing with floating fill. The filled timing joins every fill shape to
@@ -633,17 +641,15 @@ them:
 - Device-level LVS. Sign-off's ``lvs`` extracts the GDS and checks that every
   pin and port lies on the net that the database gives it; the GDS was not
   compared device by device with a netlist by the kit's LVS deck.
-- The netlist against the RTL in full: 12 of 21,877 compare points rest on
-  20,000 random cycles, not on a proof.
+- The netlist against the RTL in full: in run 030, 12 of 21,877 compare
+  points rested on 20,000 random cycles, not on a proof; that count was not
+  read out for run 031. Sign-off compares with ``scan_en`` at 0 only.
 - Manufacturing test beyond the scan flush. No ATPG was run and there is no
   stuck-at coverage figure; the SRAMs' BIST ports are tied off, so the
   memories have no built-in test.
 - Chip-level timing with the models against flat timing of a chip, in
   either mode, and input slews other than zero at the models' check arcs
   beyond the one measurement in run 026.
-- The models with ``scan_en`` free against flat timing of a routed
-  database. Release 1.1's views were written with ``scan_en`` held at 0
-  and have no arc at ``scan_en`` or ``scan_out[7:0]``.
 - A metal-only ECO with the spare cells.
 - Power at the slow and fast corners: sign-off's power is at the typical
   corner.

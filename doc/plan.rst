@@ -119,8 +119,11 @@ contain.
 
 Every power, drop and current-density figure up to run 030 was taken in the
 earlier window, the burst of window 1 during cell 0 of window 0, which has no
-peak search, detection pass or report beside the lanes and the ingest. None
-has been measured in the present window yet.
+peak search, detection pass or report beside the lanes and the ingest. Run
+031's sign-off measured the present window: 124.8 mW at the typical corner
+(118.1 mW in the earlier window in run 028), with a static drop of 1.11% on
+VDD and 0.97% on VSS. The worst current density at 1.25 times
+that load was 50.5% of the LEF limit.
 
 Lane counts
 ^^^^^^^^^^^

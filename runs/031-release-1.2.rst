@@ -283,14 +283,76 @@ its name since ``fdb3290``.
 Sign-off
 --------
 
-``make signoff`` at ``fdb3290`` was running when this record was last
-updated; its verdict is not part of it yet.
+In ``make signoff`` at ``fdb3290`` (from 21:02 UTC; the sign-off command
+from 21:08) the sign-off command failed one check, so its verdict is SIGNOFF
+FAIL, and one own check failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - sign-off ``electrical``
+     - FAIL, 15 of 19: ``u_pulse_buffer.u_bank_a0.u_macro/A_CLK`` at
+       0.4889 ns of slew at typical (limit 0.476) and 0.4125 ns at fast
+       (limit 0.38), in func and shift; met at slow
+   * - sign-off ``slack``, ``corners``
+     - PASS: func setup +0.0138 ns at slow
+       (``g_lane[0].u_lane.first`` into ``u_term_mul.re_save[54]``),
+       +1.805 ns typical, +2.592 ns fast; hold +0.0516 ns at fast
+       (``u_bank_a1`` data into ``A_DIN[10]``); shift setup +14.654 ns at
+       slow (``scan_en`` to ``scan_out[7]``), hold +0.0516 ns
+   * - sign-off ``power``, ``ir``
+     - PASS: 124.8 mW at typical in the peak window (6,572,791 to
+       6,589,849 ns of the sustained run); static drop VDD 13.32 mV
+       (1.11%), VSS 11.61 mV (0.97%) (``runs/031-ir-map.txt``)
+   * - sign-off, every other check
+     - PASS: lock, design, size, structure, placement, antenna, grid,
+       crossings, coverage, bench (16 of 16; the runs took 51 s against
+       its guide of 40 s), equiv, parasitics, exceptions, clocks,
+       constrained, sdc, macros, gatesim (24 of 24), routing, lvs,
+       mutants (survivors 21, 105 and 108, as before), rtl. DRC was still
+       running when this record was written, and so was the command's
+       final verdict line
+   * - ``make check-floorplan``, ``clock-report``, ``scan-flush``,
+       ``reset-x``, ``antenna-strict``, ``filled-timing-selftest``
+     - passed: utilization 52.86% at the start of placement; SRAM clock
+       lead 0.417 to 0.545 ns at slow and 0.135 to 0.243 ns at fast; 8
+       chains flushed (861 or 862 ``clk_core`` flops, 156 ``clk_cfg``); every
+       control output known after reset, ``cfg_bresp[0]`` and
+       ``cfg_rresp[0]`` at 0; no gate over the strict antenna reading
+   * - ``make filled-timing``
+     - FAIL: setup -0.0719 ns at slow with the fill on ``VSS``, from SRAM
+       bank a0 into ``u_pulse_buffer.data_a[252]``; hold +0.0366 ns at fast;
+       -0.1345 and -0.2967 ns with 5% and 10% more wire capacitance
+   * - ``make density-windows``
+     - still running when this record was written; Activ lowest window 35.09%, GatPoly 10.79% (no window rule), Metal1 30.82%
+   * - ``make current-density``
+     - passed, run by ``make views`` on the sign-off IR result (``make signoff`` runs it once the sign-off command ends): worst 50.5% of the LEF limit at 1.25 times the load, a VDD Metal1 rail at (1121.7, 865.6) um; VSS 50.2%
+
+Both misses come from one place. Bank a0's clock tap
+(``sram_clock_tap_3``, an ``sg13g2_buf_16`` fed from
+``clknet_4_3_0_clk_core_regs``) stands at (262.1, 1270.1) um, where the
+clock stage put it, 1.83 mm in x plus y from the pin at (1071.5, 251.7) um;
+it stood there from the clock stage's database on. Every pin ECO pass listed
+the pin within its 30% margin, and the pin ECO stage leaves clock taps to the
+clock stage. The worst path with the fill on ``VSS`` starts at bank a0,
+whose clock comes over that wire; that the fill's capacitance on this clock
+wire is what it lost was not checked path by path.
+
+``make views`` (from 21:52 UTC, beside the sign-off command) wrote the
+hand-off views of this layout and passed its checks: 1,048 arcs a corner
+within tolerance of flat timing, ``scan_en``'s arcs among them (largest
+difference 2.40 ps, ``cfg_rdata[3]`` at slow; no arc over 25.8% of its
+tolerance); abstract pins and antenna figures equal to the database's. ``make
+ir-map`` wrote ``runs/031-ir-map.txt`` and ``make picture`` the layout
+pictures of the README from this run's GDS.
 
 Not run
 -------
 
-At the last update: the release and record runs of the sign-off command,
-``make views``, ``make ir-map`` and the pictures of this layout.
+The release and record runs of the sign-off command. A mend of bank a0's
+clock tap and a layout after it.
 
 Stage times (UTC): synthesis to power grid 09:14 to 09:16, global placement
 to 09:33, detailed placement to 09:48, clock stage to 10:26, route stage to

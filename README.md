@@ -6,55 +6,65 @@ correlates the pulses with chirp-z kernels at up to 24 chirp rates and 16
 zoomed Doppler bins, keeps each cell's rate-Doppler peak, and at window end
 reports the cells that pass an ordered-statistic threshold across range and a
 peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
-two lanes, about 56,000 logic cells, 442 spare cells, 2.0 nF of decap and 11 SRAM
+two lanes, about 56,000 logic cells, 442 spare cells, 1.8 nF of decap and 11 SRAM
 macros.
 
-![tdp_top routed, run 030 (release 1.1)](runs/tdp_top_routed.png)
+![tdp_top routed, run 031 (release 1.2)](runs/tdp_top_routed.png)
 
-![Cells, wires and fill of Metal1 to Metal3 and Activ, 40 um at the west end of the SRAM column's open band, run 030](runs/tdp_top_detail.png)
+![Cells, wires and fill of Metal1 to Metal3 and Activ, 40 um at the west end of the SRAM column's open band, run 031](runs/tdp_top_detail.png)
 
 ## Targets and results
 
-The table gives release 1.1's results (run 030, commit `3956436`). Release
-1.2's layout has not reached sign-off yet (below).
+The table gives release 1.2's results: run 031, `make signoff` at commit
+`fdb3290`, which ended in SIGNOFF FAIL on one SRAM clock pin's slew (below).
+Rows that run 031 did not measure again name their run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 (24,576 at one lane, 8,192 at three, `make lanes`) | `test=sustained`, run 003, 6fc0112; lane counts 8b18bee |
-| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 030, 3956436 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 030, 3956436 |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 030, 3956436 |
-| logic cells | about 31,000 (ceiling 62,000) | 47,662 logic cells in sign-off's count (56,051 instances after synthesis, scan and ties) | sign-off, run 030, 3956436 |
-| utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 030, 3956436 |
-| outline (frozen, locked) | die at most 4,497,412 um2 | 1,479.84 x 3,039.12 um, 4,497,411 um2 | sign-off `goals`, run 030, 3956436 |
-| placed clk_core WNS, slow | no worse than -0.42 ns | -0.266 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 030, 3956436 |
-| SRAM clock lead | 0.3 to 0.6 ns | met: 0.436 to 0.501 ns at slow, extracted, set by the clock stage (pin ECO moved no tap); 0.188 to 0.244 ns at fast; `make clock-report` | run 030, 3956436 |
-| global-route overflow | 0 | 0 on every global route of the route stage; detailed routing clean | run 030, 3956436 |
-| routed timing, both modes, slow and fast | not negative | met: func setup +0.070 ns at slow, +2.400 ns typical, +3.016 ns fast; hold +0.040 ns at fast; shift met | sign-off, run 030, 3956436 |
-| netlist against RTL | proved | passed, but not a full proof: 12 of 21,877 compare points rest on 20,000 random cycles | sign-off, run 030, 3956436 |
-| static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.36%, VSS 1.13%: 1.25 times the drop measured at the peak power, since drop scales with current; earlier power window (below) | sign-off, run 030, 3956436 |
-| static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.09% (13.04 mV), VSS 0.91% at 118.1 mW, typical corner (`runs/030-ir-map.txt`); earlier power window (below) | sign-off, run 030, 3956436 |
-| current density at 1.25 x peak | 70% of the LEF limit | 46.1% worst, Metal1 rails of both nets (VSS at y = 899.6 um, x = 676 to 698 um) (`make current-density`); earlier power window (below) | run 030, 3956436 |
-| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 030, 3956436 |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 030, 3956436 |
-| four-state reset simulation | no control output unknown | passed, `make reset-x` | run 030, 3956436 |
-| SRAM pin limits (Liberty slew and capacitance) | met | met on every SRAM pin | sign-off, run 030, 3956436 |
-| routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 030, 3956436 |
-| DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 030, 3956436 |
-| density | the kit's 25% in every 800 um window | every window of Activ and Metal1 to TopMetal1 at 26.38% or more (`make density-windows`); TopMetal2 is the chip's | run 030, 3956436 |
-| timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | +0.045 ns with the fill on `VSS` (`make filled-timing`), missed by 0.018 ns; hold +0.038 ns at fast | run 030, 3956436 |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 031, fdb3290 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors (21, 105, 108) are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 031, fdb3290 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 031, fdb3290 |
+| logic cells | about 31,000 (ceiling 62,000) | within the ceiling (sign-off `size`); 55,439 instances at the floorplan, after synthesis, scan and ties. Sign-off's own count was not read out for this run (47,662 in run 030) | sign-off, run 031, fdb3290 |
+| utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 031, fdb3290 |
+| outline (frozen, locked) | die at most 4,497,412 um2 | 1,479.84 x 3,039.12 um, 4,497,411 um2 | run 031, fdb3290 |
+| placed clk_core WNS, slow | no worse than -0.42 ns | -0.033 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 031, fdb3290 |
+| SRAM clock lead | 0.3 to 0.6 ns | met: 0.417 to 0.545 ns at slow, extracted; 0.135 to 0.243 ns at fast; `make clock-report` | run 031, fdb3290 |
+| global-route overflow | 0 | missed at global route: the route stage's last global route left 11 overflows; detailed routing ended clean, and sign-off's routing check passed | run 031, fdb3290 |
+| routed timing, both modes, slow and fast | not negative | met: func setup +0.014 ns at slow, +1.805 ns typical, +2.592 ns fast; hold +0.052 ns at fast; shift setup +14.654 ns at slow (`scan_en` to `scan_out[7]`), hold +0.052 ns | sign-off, run 031, fdb3290 |
+| SRAM pin limits (Liberty slew and capacitance) | met | **missed**: `u_pulse_buffer.u_bank_a0.u_macro/A_CLK` has 0.4889 ns of slew at typical (limit 0.476) and 0.4125 ns at fast (limit 0.38), in both modes; every other SRAM pin met | sign-off, run 031, fdb3290 |
+| netlist against RTL | proved | passed, compared with `scan_en` at 0 | sign-off, run 031, fdb3290 |
+| static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.39%, VSS 1.21%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 031, fdb3290 |
+| static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.11% (13.32 mV), VSS 0.97% (11.61 mV) at 124.8 mW, typical corner, in the peak window of window 2's burst (`runs/031-ir-map.txt`) | sign-off, run 031, fdb3290 |
+| current density at 1.25 x peak | 70% of the LEF limit | 50.5% worst, a Metal1 rail of VDD at (1121.7, 865.6) um (VSS 50.2%) (`make current-density`, in the peak window) | run 031, fdb3290 |
+| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 031, fdb3290 |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 031, fdb3290 |
+| four-state reset simulation | no control output unknown | passed, `cfg_bresp[0]` and `cfg_rresp[0]` at 0, `make reset-x` | run 031, fdb3290 |
+| routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 031, fdb3290 |
+| DRC | clean | not known yet: sign-off's DRC on run 031 was still running when this table was written; run 030 was clean with the fill | sign-off, run 031, fdb3290 |
+| density | the kit's 25% in every 800 um window | Activ, GatPoly and Metal1 measured so far: lowest windows 35.09%, 10.79% (GatPoly has no window rule) and 30.82%; the other layers were still running (`make density-windows`); run 030 met on every layer | run 031, fdb3290 |
+| timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | **missed**: -0.072 ns with the fill on `VSS` (`make filled-timing` fails), from SRAM bank a0 into `u_pulse_buffer.data_a[252]`, behind the slow clock pin above; hold +0.037 ns at fast; setup -0.135 and -0.297 ns with 5% and 10% more wire capacitance | run 031, fdb3290 |
 
 ## Release 1.2
 
 Release 1.2 mends two faults of the AXI4-Lite slave, times `scan_en` in shift
 mode, and takes the power window at the peak load. Run 031
-(`runs/031-release-1.2.rst`) laid it out from a clean clone. The pin ECO stage,
-now reading each pass through DEF, ran its four passes and ended at -0.182 ns
-of setup at slow; a new setup ECO stage (`flow/setup_eco.tcl`) buffers slow
-drivers on the setup paths and ended, in its second pass, at +0.014 ns at
-slow and +0.052 ns of hold at fast on its own extraction. `make signoff` on
-that layout was running at the last update of this section; its verdict is
-not in this file yet.
+(`runs/031-release-1.2.rst`) laid it out from a clean clone. In `make
+signoff` at `fdb3290` the sign-off command failed one check, so its verdict
+is **SIGNOFF FAIL**: the clock pin of SRAM bank a0
+(`u_pulse_buffer.u_bank_a0.u_macro/A_CLK`) has 0.4889 ns of slew at typical
+and 0.4125 ns at fast, over the SRAM's limits of 0.476 and 0.38 ns (sign-off
+`electrical`, both modes). Every other sign-off check that had finished when
+this section was written passed, timing included (func setup +0.014 ns at
+slow, hold +0.052 ns at fast); DRC was still running. `make filled-timing`
+failed as well: setup -0.072 ns at slow with the fill on `VSS`, on a path
+from the same SRAM. Release 1.2 is therefore not signed off; the table above
+gives its results.
+
+The pin ECO stage now reads each pass through DEF; it ran four passes and
+ended at -0.182 ns of setup at slow. A new setup ECO stage
+(`flow/setup_eco.tcl`) buffers drivers over 0.6 ns of slew on setup paths and
+sizes in up to three passes; it ended in its second pass at +0.014 ns.
 
 Mended in release 1.2, in the sources and the flow:
 
@@ -88,15 +98,20 @@ ECO script or metal patch of an earlier layout is kept in the tree.
 
 Open in release 1.2:
 
-- Sign-off of release 1.2's layout, the release and record runs, and the
-  hand-off views (`make views`).
+- The slew at bank a0's clock pin, above. Its clock tap
+  (`sram_clock_tap_3`, an `sg13g2_buf_16`) stands where the clock stage put
+  it, at (262.1, 1270.1) um in the west logic strip, 1.83 mm (in x plus y)
+  from the pin at (1071.5, 251.7) um. The pin ECO stage listed
+  the pin within its 30% margin after every pass but leaves clock taps to the
+  clock stage, which placed it. The mend belongs in the clock stage (a tap
+  near its SRAM, or a buffer at the pin with the lead kept in its window),
+  followed by a new layout and sign-off; it was not made in this run.
+- The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
   tree was never timed. On run 031's clock tree database, built the same
   way, `scan_en` reached its loads up to 53 ns after the launch edge at slow
   (setup -11.08 ns against its 10 ns budget in the 40 ns shift period).
-- Power, static drop and current density in the new peak window have not
-  been measured; sign-off's power and IR checks measure them.
 
 ## Release 1.1
 
