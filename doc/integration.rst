@@ -409,8 +409,11 @@ as a chip of its own, and ``make density-windows`` (every 800 um window at a
      - 25% to 70% global
      - TM2.c, the chip's layer
 
-The window rule asks for 25% in every 800 um window, and every window of the
-block's own layers passes inside the outline. The global figures are over
+The window rule asks for 25% in every 800 um window, and in run 030 every
+window of the block's own layers passed inside the outline. In run 031
+(release 1.2, not signed off) two Metal5 windows at the west edge read
+22.22% and 22.57%, under the rule (``make density-windows``); every other
+layer met it, Metal3 lowest at 25.20%. The global figures are over
 the block alone; Metal2's 34.80% is under the kit's global 35%, which the
 chip judges over its whole area. The chip must still judge:
 

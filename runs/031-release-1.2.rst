@@ -326,7 +326,7 @@ FAIL, and one own check failed:
        bank a0 into ``u_pulse_buffer.data_a[252]``; hold +0.0366 ns at fast;
        -0.1345 and -0.2967 ns with 5% and 10% more wire capacitance
    * - ``make density-windows``
-     - still running when this record was written; Activ lowest window 35.09%, GatPoly 10.79% (no window rule), Metal1 30.82%
+     - ran (it reports figures and judges none): lowest 800 um windows Activ 35.09%, Metal1 30.82%, Metal2 25.88%, Metal3 25.20%, Metal4 27.44%, **Metal5 22.22%** at (0, 800) um and 22.57% at (0, 1200) um, under the kit's 25%; TopMetal1 40.26%; GatPoly 10.79% (no window rule)
    * - ``make current-density``
      - passed, run by ``make views`` on the sign-off IR result (``make signoff`` runs it once the sign-off command ends): worst 50.5% of the LEF limit at 1.25 times the load, a VDD Metal1 rail at (1121.7, 865.6) um; VSS 50.2%
 
@@ -351,8 +351,14 @@ pictures of the README from this run's GDS.
 Not run
 -------
 
-The release and record runs of the sign-off command. A mend of bank a0's
-clock tap and a layout after it.
+The release and record runs of the sign-off command, and ``make
+views-selftest``. A mend of bank a0's clock tap and a layout after it.
+
+``flow/setup_eco.tcl`` repeats the pin ECO stage's reading of the design
+through DEF, its reading of the extraction at each corner and its antenna
+rounds (``duplicates`` lists the pair). They were not moved into a shared
+procedure, since that would have changed the pin ECO stage's inputs in the
+middle of this run.
 
 Stage times (UTC): synthesis to power grid 09:14 to 09:16, global placement
 to 09:33, detailed placement to 09:48, clock stage to 10:26, route stage to

@@ -42,7 +42,7 @@ Rows that run 031 did not measure again name their run.
 | four-state reset simulation | no control output unknown | passed, `cfg_bresp[0]` and `cfg_rresp[0]` at 0, `make reset-x` | run 031, fdb3290 |
 | routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 031, fdb3290 |
 | DRC | clean | not known yet: sign-off's DRC on run 031 was still running when this table was written; run 030 was clean with the fill | sign-off, run 031, fdb3290 |
-| density | the kit's 25% in every 800 um window | Activ, GatPoly and Metal1 measured so far: lowest windows 35.09%, 10.79% (GatPoly has no window rule) and 30.82%; the other layers were still running (`make density-windows`); run 030 met on every layer | run 031, fdb3290 |
+| density | the kit's 25% in every 800 um window | **missed** on Metal5: lowest windows 22.22% and 22.57% at the west edge ((0, 800) and (0, 1200) um); every other layer of the block's met it (Metal3 lowest at 25.20%) (`make density-windows`) | run 031, fdb3290 |
 | timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | **missed**: -0.072 ns with the fill on `VSS` (`make filled-timing` fails), from SRAM bank a0 into `u_pulse_buffer.data_a[252]`, behind the slow clock pin above; hold +0.037 ns at fast; setup -0.135 and -0.297 ns with 5% and 10% more wire capacitance | run 031, fdb3290 |
 
 ## Release 1.2
@@ -58,8 +58,9 @@ and 0.4125 ns at fast, over the SRAM's limits of 0.476 and 0.38 ns (sign-off
 this section was written passed, timing included (func setup +0.014 ns at
 slow, hold +0.052 ns at fast); DRC was still running. `make filled-timing`
 failed as well: setup -0.072 ns at slow with the fill on `VSS`, on a path
-from the same SRAM. Release 1.2 is therefore not signed off; the table above
-gives its results.
+from the same SRAM. Two Metal5 density windows at the west edge are under
+the kit's 25% (22.22% and 22.57%). Release 1.2 is therefore not signed off;
+the table above gives its results.
 
 The pin ECO stage now reads each pass through DEF; it ran four passes and
 ended at -0.182 ns of setup at slow. A new setup ECO stage
@@ -106,6 +107,11 @@ Open in release 1.2:
   clock stage, which placed it. The mend belongs in the clock stage (a tap
   near its SRAM, or a buffer at the pin with the lead kept in its window),
   followed by a new layout and sign-off; it was not made in this run.
+- Metal5 density in two 800 um windows at the west edge (22.22% and
+  22.57%, against 25%; 26.67% lowest in run 030). The cause was not traced;
+  the timed fill, which takes fill away along the paths under 0.3 ns of
+  slack, had more such paths in run 031 than in run 030, and is the first
+  suspect.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
