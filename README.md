@@ -108,10 +108,11 @@ Open in release 1.2:
   near its SRAM, or a buffer at the pin with the lead kept in its window),
   followed by a new layout and sign-off; it was not made in this run.
 - Metal5 density in two 800 um windows at the west edge (22.22% and
-  22.57%, against 25%; 26.67% lowest in run 030). The cause was not traced;
-  the timed fill, which takes fill away along the paths under 0.3 ns of
-  slack, had more such paths in run 031 than in run 030, and is the first
-  suspect.
+  22.57%, against 25%; 26.67% lowest in run 030). The cause was not traced.
+  The first suspect is the timed fill, which takes fill away along the nets
+  of the paths under 0.3 ns of slack: in run 031 it took 74,585 fill shapes
+  away around 1,803 nets, against 57,321 around 1,326 on run 028's database
+  (plan, Fill); run 030's count was not kept.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
