@@ -16,8 +16,9 @@ macros.
 ## Targets and results
 
 The table gives release 1.2's results: run 031, `make signoff` at commit
-`fdb3290`, which ended in SIGNOFF FAIL on one SRAM clock pin's slew (below).
-Rows that run 031 did not measure again name their run.
+`fdb3290`, in which the sign-off command failed one check, an SRAM clock
+pin's slew, so its verdict is SIGNOFF FAIL (below). Rows that run 031 did not
+measure again name their run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
