@@ -601,8 +601,9 @@ Limits of the hand-off
   project's own, with the fill on ``VSS`` (Timing with the fill in).
 - Release 1.2's layout (run 031) is not signed off: SIGNOFF FAIL on the
   slew at bank a0's clock pin (0.4889 ns at typical against 0.476, 0.4125 ns
-  at fast against 0.38), and setup with the fill on ``VSS`` misses by
-  0.072 ns at slow. Its timing margins without fill are small: setup
+  at fast against 0.38) and on the record figures of release 1.1; setup
+  with the fill on ``VSS`` misses by 0.072 ns at slow, and two Metal5
+  density windows are under 25%. Its timing margins without fill are small: setup
   +0.014 ns at slow and hold +0.052 ns at fast. Release 1.1 (run 030) is the
   last signed-off layout (SIGNOFF PASS, setup +0.070 ns at slow). Chip-level
   derates or clock arrival beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are

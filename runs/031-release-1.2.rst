@@ -283,9 +283,10 @@ its name since ``fdb3290``.
 Sign-off
 --------
 
-In ``make signoff`` at ``fdb3290`` (from 21:02 UTC; the sign-off command
-from 21:08) the sign-off command failed one check, so its verdict is SIGNOFF
-FAIL, and one own check failed:
+``make signoff`` at ``fdb3290`` ran from 21:02 UTC; its sign-off command
+(21:08 to 22:41) ended in ``SIGNOFF FAIL tdp_top (not signed off): 28
+passed; failed: electrical, record; not applicable: frozen, rebuilt, levels,
+faults``, and one own check failed:
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +312,15 @@ FAIL, and one own check failed:
        crossings, coverage, bench (16 of 16; the runs took 51 s against
        its guide of 40 s), equiv, parasitics, exceptions, clocks,
        constrained, sdc, macros, gatesim (24 of 24), routing, lvs,
-       mutants (survivors 21, 105 and 108, as before), rtl. DRC was still
-       running when this record was written, and so was the command's
-       final verdict line
+       mutants (survivors 21, 105 and 108, as before), rtl, drc (5,476 s,
+       with the fill; density not checked), goals
+   * - sign-off ``record``
+     - FAIL, 10 of 17: against ``runs/signoff.csv`` from release 1.1's record
+       run, power 124.84 mW (118.09), the peak window's start and end (the
+       new window), cell area 1.231e6 um2 (1.187e6), wire length 5.215e6 um
+       (4.859e6), timed endpoints 33,973 (26,446) and exceptions 1 (2). No
+       record run of release 1.2 was made. Sign-off's logic cell count:
+       47,755
    * - ``make check-floorplan``, ``clock-report``, ``scan-flush``,
        ``reset-x``, ``antenna-strict``, ``filled-timing-selftest``
      - passed: utilization 52.86% at the start of placement; SRAM clock

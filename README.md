@@ -16,8 +16,8 @@ macros.
 ## Targets and results
 
 The table gives release 1.2's results: run 031, `make signoff` at commit
-`fdb3290`, in which the sign-off command failed one check, an SRAM clock
-pin's slew, so its verdict is SIGNOFF FAIL (below). Rows that run 031 did not
+`fdb3290`, whose sign-off command ended in `SIGNOFF FAIL tdp_top (not signed
+off): 28 passed; failed: electrical, record` (below). Rows that run 031 did not
 measure again name their run.
 
 | target | specification | measured | run, commit |
@@ -26,7 +26,7 @@ measure again name their run.
 | bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 031, fdb3290 |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors (21, 105, 108) are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 031, fdb3290 |
 | line and branch coverage | 90% each | 100%, 100% | sign-off, run 031, fdb3290 |
-| logic cells | about 31,000 (ceiling 62,000) | within the ceiling (sign-off `size`); 55,439 instances at the floorplan, after synthesis, scan and ties. Sign-off's own count was not read out for this run (47,662 in run 030) | sign-off, run 031, fdb3290 |
+| logic cells | about 31,000 (ceiling 62,000) | 47,755 logic cells in sign-off's count (55,439 instances at the floorplan, after synthesis, scan and ties) | sign-off, run 031, fdb3290 |
 | utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 031, fdb3290 |
 | outline (frozen, locked) | die at most 4,497,412 um2 | 1,479.84 x 3,039.12 um, 4,497,411 um2 | run 031, fdb3290 |
 | placed clk_core WNS, slow | no worse than -0.42 ns | -0.033 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 031, fdb3290 |
@@ -42,7 +42,7 @@ measure again name their run.
 | scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 031, fdb3290 |
 | four-state reset simulation | no control output unknown | passed, `cfg_bresp[0]` and `cfg_rresp[0]` at 0, `make reset-x` | run 031, fdb3290 |
 | routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 031, fdb3290 |
-| DRC | clean | not known yet: sign-off's DRC on run 031 was still running when this table was written; run 030 was clean with the fill | sign-off, run 031, fdb3290 |
+| DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 031, fdb3290 |
 | density | the kit's 25% in every 800 um window | **missed** on Metal5: lowest windows 22.22% and 22.57% at the west edge ((0, 800) and (0, 1200) um); every other layer of the block's met it (Metal3 lowest at 25.20%) (`make density-windows`) | run 031, fdb3290 |
 | timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | **missed**: -0.072 ns with the fill on `VSS` (`make filled-timing` fails), from SRAM bank a0 into `u_pulse_buffer.data_a[252]`, behind the slow clock pin above; hold +0.037 ns at fast; setup -0.135 and -0.297 ns with 5% and 10% more wire capacitance | run 031, fdb3290 |
 
@@ -51,13 +51,15 @@ measure again name their run.
 Release 1.2 mends two faults of the AXI4-Lite slave, times `scan_en` in shift
 mode, and takes the power window at the peak load. Run 031
 (`runs/031-release-1.2.rst`) laid it out from a clean clone. In `make
-signoff` at `fdb3290` the sign-off command failed one check, so its verdict
-is **SIGNOFF FAIL**: the clock pin of SRAM bank a0
-(`u_pulse_buffer.u_bank_a0.u_macro/A_CLK`) has 0.4889 ns of slew at typical
-and 0.4125 ns at fast, over the SRAM's limits of 0.476 and 0.38 ns (sign-off
-`electrical`, both modes). Every other sign-off check that had finished when
-this section was written passed, timing included (func setup +0.014 ns at
-slow, hold +0.052 ns at fast); DRC was still running. `make filled-timing`
+signoff` at `fdb3290` the sign-off command ended in **SIGNOFF FAIL** (28
+passed; failed: electrical, record). `electrical`: the clock pin of SRAM bank
+a0 (`u_pulse_buffer.u_bank_a0.u_macro/A_CLK`) has 0.4889 ns of slew at typical
+and 0.4125 ns at fast, over the SRAM's limits of 0.476 and 0.38 ns, in both
+modes. `record`: seven figures differ from `runs/signoff.csv`, which release
+1.1's record run wrote (power 124.84 mW against 118.09 in the new window, the
+window's times, cell area, wire length, timed endpoints, exceptions); no record
+run of release 1.2 was made. Every other check passed, timing and DRC
+included (func setup +0.014 ns at slow, hold +0.052 ns at fast). `make filled-timing`
 failed as well: setup -0.072 ns at slow with the fill on `VSS`, on a path
 from the same SRAM. Two Metal5 density windows at the west edge are under
 the kit's 25% (22.22% and 22.57%). Release 1.2 is therefore not signed off;
