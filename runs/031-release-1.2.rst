@@ -283,7 +283,8 @@ its name since ``fdb3290``.
 Sign-off
 --------
 
-``make signoff`` at ``fdb3290`` ran from 21:02 UTC; its sign-off command
+``make signoff`` at ``fdb3290`` ran from 21:02 UTC and exited with an error
+at 22:44; its sign-off command
 (21:08 to 22:41) ended in ``SIGNOFF FAIL tdp_top (not signed off): 28
 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels,
 faults``, and one own check failed:
@@ -335,7 +336,7 @@ faults``, and one own check failed:
    * - ``make density-windows``
      - ran (it reports figures and judges none): lowest 800 um windows Activ 35.09%, Metal1 30.82%, Metal2 25.88%, Metal3 25.20%, Metal4 27.44%, **Metal5 22.22%** at (0, 800) um and 22.57% at (0, 1200) um, under the kit's 25%; TopMetal1 40.26%; GatPoly 10.79% (no window rule)
    * - ``make current-density``
-     - passed, run by ``make views`` on the sign-off IR result (``make signoff`` runs it once the sign-off command ends): worst 50.5% of the LEF limit at 1.25 times the load, a VDD Metal1 rail at (1121.7, 865.6) um; VSS 50.2%
+     - passed, run by ``make views`` on the sign-off IR result and again by ``make signoff`` after the sign-off command: worst 50.5% of the LEF limit at 1.25 times the load, a VDD Metal1 rail at (1121.7, 865.6) um; VSS 50.2%
 
 Both misses come from one place. Bank a0's clock tap
 (``sram_clock_tap_3``, an ``sg13g2_buf_16`` fed from
