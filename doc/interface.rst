@@ -255,9 +255,13 @@ Cell time
 ``LANES`` is a parameter of ``tdp_top`` from 1 to 3, and elaboration stops on
 any other value. Lane ``i`` of ``LANES`` searches rates ``i``, ``i + LANES``
 and so on. With ``R`` active rates a cell takes exactly
-``1024 ceil(R / LANES)`` cycles of ``clk_core``, since changes of rate pass,
-bin group and cell cost no cycle. A stalled report stream holds the lanes
-between cells, never within one. The first cell of a full window starts at
+``1024 ceil(R / LANES)`` cycles of ``clk_core``, since changes of rate pass
+and bin group cost no cycle. The lanes are held only between cells, never
+within one. A new cell waits until the peak search of the cell two before it
+has ended, and a peak search waits for a stalled report stream and for the
+detection pass of the previous window. Without a report stall only the first
+cells of a window wait, and they go on at most 16 cycles after that detection
+pass ends. The first cell of a full window starts at
 most 16 cycles after the transfer of its last beat or after the lanes finish
 the previous window, whichever is later. ``CELL_CYCLES`` shows the cycles of
 the last completed cell.

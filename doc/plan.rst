@@ -67,8 +67,9 @@ A lane spends 64 pulses x 16 bins = 1,024 cycles on one rate of one cell, so a
 cell takes ``1024 ceil(R / LANES)`` cycles. At 24 rates and two lanes that is
 12,288 cycles, and a window of 64 cells is searched in 786,432 cycles
 (6.55 ms). One lane would need 24,576 cycles, twice the cell-time goal, so
-``LANES`` is 2 or 3. Rate-pass, bin-group and cell changes cost no cycle,
-because two lanes meet 12,288 cycles with none to spare.
+``LANES`` is 2 or 3. Rate-pass and bin-group changes cost no cycle,
+and at 24 rates neither do cell changes, because two lanes meet 12,288 cycles
+with none to spare.
 
 The ingest fills a half in 2,048 cycles (17 us), far inside the search time, so
 at full load the second half is full long before the first is released, and
