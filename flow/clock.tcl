@@ -158,6 +158,13 @@ foreach buffer [tree_buffers] {
     lappend buffers $buffer
   }
 }
+# A tap's wire also sets the slew at the SRAM's clock pin, whose limits in the SRAM views are 0.476 ns at
+# typical and 0.38 ns at fast. In run 031 bank a0's tap stood 1,830 um from the pin, its wire was routed
+# over 2,676 um, and sign-off read 0.489 ns at typical and 0.413 ns at fast there. Plane 1's tap stood
+# 1,262 um away, its wire ran 1,268 um, and the pin saw 0.116 ns at typical (the final database's
+# extraction). Slew grows about as the square of the wire, so even a wire routed half as long again as
+# 1,300 um stays near 0.27 ns. A tree buffer is therefore a candidate only within 1,300 um of the pin.
+set tap_reach 1300.0
 set reachable {}
 foreach iterm $sram_pins {
   set pin_box [$iterm getBBox]
@@ -166,13 +173,15 @@ foreach iterm $sram_pins {
   set candidates {}
   foreach buffer $buffers {
     lassign $buffer inst arrival x y
-    if {[path_is_clear $x $y $pin_x $pin_y $boxes]} {
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+    if {$distance <= $tap_reach && [path_is_clear $x $y $pin_x $pin_y $boxes]} {
       lappend candidates $buffer
     }
   }
-  puts "[[$iterm getInst] getName]: [llength $candidates] of [llength $buffers] tree buffers reach the clock pin clear of macros"
+  puts "[[$iterm getInst] getName]: [llength $candidates] of [llength $buffers] tree buffers reach the clock pin\
+    clear of macros within $tap_reach um"
   if {![llength $candidates]} {
-    error "no tree buffer reaches [[$iterm getInst] getName]/A_CLK clear of macros"
+    error "no tree buffer reaches [[$iterm getInst] getName]/A_CLK clear of macros within $tap_reach um"
   }
   lappend reachable $candidates
 }
@@ -193,6 +202,11 @@ proc tap_distance {tap iterm} {
                  abs($y - ([$pin_box yMin] + [$pin_box yMax]) / 2)) / double($units)}]
 }
 
+# Each round's measured lead and tree buffer are kept for each SRAM. In run 031 bank a0 swung between two
+# buffers, at 0.416 and 0.514 ns, as each miss moved its expectation, and the last round took a third,
+# 1,830 um away. Where rounds are left over, each SRAM takes the buffer whose measured lead came nearest
+# the target.
+set measured {}
 for {set round 1} {$round <= 6} {incr round} {
   set register_mean [mean [register_arrivals clk_core slow]]
   set missed 0
@@ -234,12 +248,38 @@ for {set round 1} {$round <= 6} {incr round} {
     set estimated [expr {$register_mean - [clock_arrival [get_pins $name/A_CLK] clk_core slow]}]
     puts [format "round %d %-36s lead %.3f ns (placement estimate %.3f ns) from %s, %.0f um" $round $name \
       $lead $estimated [[[$tap findITerm A] getNet] getName] [tap_distance $tap $iterm]]
+    lassign [$tap getLocation] tap_x tap_y
+    dict lappend measured $name [list [expr {abs($lead - $lead_target)}] [[$tap findITerm A] getNet] $tap_x $tap_y]
     if {abs($lead - $lead_target) > $lead_tolerance} {
       dict set correction $name [expr {[dict get $correction $name] + $lead_target - $lead}]
       incr missed
     }
   }
   if {!$missed} break
+}
+if {$missed} {
+  foreach iterm $sram_pins tap $sram_taps {
+    lassign [lindex [lsort -real -index 0 [dict get $measured [[$iterm getInst] getName]]] 0] miss source x y
+    set input [$tap findITerm A]
+    if {[$input getNet] ne $source} {
+      $input disconnect
+      $input connect $source
+      $tap setLocation $x $y
+    }
+  }
+  estimate_parasitics -placement
+  set register_mean [mean [register_arrivals clk_core slow]]
+  set missed 0
+  foreach iterm $sram_pins tap $sram_taps {
+    set name [[$iterm getInst] getName]
+    set lead [expr {$register_mean - [clock_arrival [get_pins [$tap getName]/A] clk_core slow]
+                    - [tap_delay [tap_distance $tap $iterm]]}]
+    puts [format "nearest %-36s lead %.3f ns from %s, %.0f um" $name $lead \
+      [[[$tap findITerm A] getNet] getName] [tap_distance $tap $iterm]]
+    if {abs($lead - $lead_target) > $lead_tolerance} {
+      incr missed
+    }
+  }
 }
 if {$missed} {
   puts "WARNING: $missed SRAM clock leads outside [expr {$lead_target - $lead_tolerance}] to [expr {$lead_target + $lead_tolerance}] ns"
