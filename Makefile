@@ -182,12 +182,18 @@ $(BUILD)/12_setup_eco.odb: $(BUILD)/12_setup_eco.sha $(BUILD)/11_pin_eco.spef
 	cp $(BUILD)/$$from.odb $(BUILD)/12_setup_eco.odb.new && mv $(BUILD)/12_setup_eco.odb.new $(BUILD)/12_setup_eco.odb
 
 $(BUILD)/final.sha: $(BUILD)/12_setup_eco.odb FORCE
-	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl $(SETUP) $(CONSTRAINTS))
+	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl scripts/stream_gds.py \
+	  scripts/window_density.py $(SETUP) $(CONSTRAINTS))
 
-# The final stage reads the setup ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF).
+# The final stage reads the setup ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF). That DEF is also
+# streamed and its windows measured before fill, for the fill's window floor (flow/fill.tcl).
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	DEF_STAGE=12_setup_eco $(OPENROAD) flow/write_def.tcl > $(BUILD)/12_setup_eco.def.log 2>&1 \
 	  || (tail -20 $(BUILD)/12_setup_eco.def.log; exit 1)
+	klayout -b -r scripts/stream_gds.py -rd build_dir=$(BUILD) -rd stage=12_setup_eco \
+	  > $(BUILD)/12_setup_eco.gds.log 2>&1 || (tail -20 $(BUILD)/12_setup_eco.gds.log; exit 1)
+	klayout -b -r scripts/window_density.py -rd gds=$(BUILD)/12_setup_eco.gds -rd threads=4 \
+	  > $(BUILD)/12_setup_eco.density.rpt 2>&1 || (tail -5 $(BUILD)/12_setup_eco.density.rpt; exit 1)
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 
 $(BUILD)/final.gds.sha: $(BUILD)/final.odb FORCE

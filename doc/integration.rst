@@ -444,7 +444,8 @@ timed with sign-off's constraints and corner scaling. On run 028's database
 without fill it gave sign-off's figures exactly.
 
 The fill keeps 2 um from the wires of the paths with less than 0.3 ns of
-setup slack at slow, and 1 um on the layers above and below (plan, Fill).
+setup slack at slow, and 1 um on the layers above and below, except where
+an 800 um window would fall under 26% on a layer (plan, Fill).
 On run 031:
 
 .. list-table::

@@ -570,7 +570,7 @@ measured as the unfilled GDS's density plus the fill that falls in it:
      - 1.0: 25.87%
    * - Metal5
      - 8.33%
-     - 2.0
+     - 2.0 (1.0 since run 032, below)
      - 26.40%
      - 3.0: 23.42% before the timed fill
    * - TopMetal1
@@ -583,6 +583,42 @@ Metal2 and Metal3 carry most of the logic's routing, so their fill comes
 within 0.5 um of the wires that have margin, about one routing track. Metal4
 and Metal5 run over the SRAMs, whose own layout reaches Metal4, so fill on
 Metal5 covers the SRAM column as well.
+
+A spacing chosen on one database does not hold the windows of the next: in
+run 031 two Metal5 windows at the west edge ended at 22.22% and 22.57%. So
+the final stage also keeps a window floor (``flow/fill.tcl``). Before fill,
+the setup ECO stage's DEF is streamed with the cells' and SRAMs' own layout
+and each metal layer's density is measured in the check's windows, to
+within 20 um of their edges (``scripts/window_density.py``). Each window's
+fill is added to that, and where a window stays under 26%, the shapes that
+the timed fill would take away in it are kept, those of the nets with most
+slack first, until it reaches 26%. Fill on run 031's setup ECO database
+gave these lowest windows, read on the filled GDS by the same measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Metal5 spacing to metal (um)
+     - lowest Metal5 window
+     - timed fill shapes kept, all layers
+     - lowest Metal2 and Metal3 windows
+   * - 2.0
+     - 25.44%, with every timed shape of the window kept
+     - 7,428
+     - 26.00%, 26.00%
+   * - 1.5
+     - 26.00%
+     - 4,111
+     - 26.00%, 26.00%
+   * - 1.0
+     - 28.89%, none kept on Metal5
+     - 2,378
+     - 26.00%, 26.00%
+
+Metal5 therefore keeps 1.0 um from other metal. The fill it gains lies at
+least 1 um from wires with 0.3 ns of slack or more, since the timed fill
+still clears 2 um around the wires of the paths under that.
 
 Activ fill goes into the GDS alone, since the database has no Activ layer:
 squares of the kit's fill size of 3.4 um at its 1.6 um spacing, wherever no

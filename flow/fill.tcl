@@ -3,12 +3,12 @@
 # and sign-off's routing trace all carry it. TopMetal2 is the chip's and gets none. The shapes and their
 # layers come from the flow platform's fill rules. Below TopMetal1 narrower shapes along each layer's
 # direction are added, down to the kit's 1 um minimum, because the platform's 5 x 2 um shapes find no room
-# between the wires of the logic. Each layer keeps the widest spacing to other metal at which its emptiest
-# 800 um window still reaches 26% once the timed fill below has been taken away (doc/plan.rst, Fill).
+# between the wires of the logic. The spacings to other metal are measured in doc/plan.rst (Fill); the
+# window floor below keeps every 800 um window of each layer at 26%.
 package require json
 package require json::write
 
-set fill_clearance {Metal1 3.0 Metal2 0.5 Metal3 0.5 Metal4 0.8 Metal5 2.0}
+set fill_clearance {Metal1 3.0 Metal2 0.5 Metal3 0.5 Metal4 0.8 Metal5 1.0}
 set fill_narrow {5x1 2x1 1x1}
 set fill_gap 0.6
 set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json]
@@ -94,7 +94,11 @@ foreach path [find_timing_paths -corner slow -path_delay max -slack_max $timed_s
       if {$net eq "NULL"} {
         error "timed fill: no net at [get_full_name $pin]"
       }
-      dict set critical [get_full_name $net] 1
+      set name [get_full_name $net]
+      set slack [get_property $path slack]
+      if {![dict exists $critical $name] || $slack < [dict get $critical $name]} {
+        dict set critical $name $slack
+      }
     }
   }
 }
@@ -108,16 +112,17 @@ foreach fill [$block getFills] {
   dict lappend fills_by_bin "$layer [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $fill
 }
 set levels {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-proc clear_fill {layer x1 y1 x2 y2} {
+# A fill shape taken away keeps the least slack of the nets that took it.
+proc clear_fill {layer x1 y1 x2 y2 slack} {
   upvar fills_by_bin fills_by_bin bin bin removed removed
   for {set bx [expr {$x1 / $bin - 1}]} {$bx <= $x2 / $bin} {incr bx} {
     for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
       if {![dict exists $fills_by_bin "$layer $bx $by"]} continue
       foreach fill [dict get $fills_by_bin "$layer $bx $by"] {
-        if {[dict exists $removed $fill]} continue
+        if {[dict exists $removed $fill] && [dict get $removed $fill] <= $slack} continue
         set box [$fill getRect]
         if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-          dict set removed $fill 1
+          dict set removed $fill $slack
         }
       }
     }
@@ -126,7 +131,7 @@ proc clear_fill {layer x1 y1 x2 y2} {
 
 set removed {}
 set wires 0
-foreach name [dict keys $critical] {
+dict for {name slack} $critical {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
   incr wires
@@ -146,17 +151,137 @@ foreach name [dict keys $critical] {
         if {$level < 0 || $index < 0 || $index >= [llength $levels]} continue
         set grow [expr {round($distance * $units)}]
         clear_fill [lindex $levels $index] [expr {min($x, $last_x) - $grow}] [expr {min($y, $last_y) - $grow}] \
-          [expr {max($x, $last_x) + $grow}] [expr {max($y, $last_y) + $grow}]
+          [expr {max($x, $last_x) + $grow}] [expr {max($y, $last_y) + $grow}] $slack
       }
     }
     set last [list $layer $x $y]
   }
 }
+puts "timed fill: [dict size $critical] nets under $timed_slack ns of slack, $wires routed, [dict size $removed] fill\
+  shapes to take away"
+
+# WINDOW FLOOR
+# The kit asks for 25% of every layer in every 800 um window. In run 031 the timed fill took 74,585 shapes
+# away around 1,803 nets and left two Metal5 windows at the west edge at 22.22% and 22.57%. So the drawn
+# density of each window is read before fill: the setup ECO stage's DEF is streamed with the SRAMs' and
+# cells' own layout and measured in the density check's windows, to within 20 um of their edges (Makefile,
+# scripts/window_density.py). The final stage adds no metal but fill above Metal1, and on Metal1 only the
+# rails of filler cells, which the measure leaves out. Each window's fill is then added to its drawn
+# density, and where a layer's window stays under 26%, one point over the kit's minimum, shapes that the
+# timed fill would take away in that window are kept, those of the nets with most slack first, until it
+# reaches 26%.
+set floor_target 0.26
+set floor_report $build_dir/12_setup_eco.density.rpt
+if {![file exists $floor_report]} {
+  error "window floor: no $floor_report"
+}
+set drawn {}
+set handle [open $floor_report]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^  window (\S+) (\d+) (\d+) ([0-9.]+)%$} $line -> layer x y density]} {
+    dict set drawn "$layer $x $y" [expr {$density / 100.0}]
+  }
+}
+close $handle
+
+# The check's windows: 800 um at a 400 um step from the lower left corner, and a last row and column that
+# end on the upper and right edges (scripts/density_windows.py).
+proc window_starts {low high size step} {
+  set found {}
+  for {set position $low} {$position + $size <= $high} {incr position $step} {
+    lappend found $position
+  }
+  if {![llength $found] || [lindex $found end] + $size < $high} {
+    lappend found [expr {max($low, $high - $size)}]
+  }
+  return $found
+}
+set die [$block getDieArea]
+set window [expr {800 * $units}]
+set windows {}
+foreach x [window_starts [$die xMin] [$die xMax] $window [expr {400 * $units}]] {
+  foreach y [window_starts [$die yMin] [$die yMax] $window [expr {400 * $units}]] {
+    lappend windows [list $x $y [expr {min($x + $window, [$die xMax])}] [expr {min($y + $window, [$die yMax])}]]
+  }
+}
+array set floor_area {}
+foreach layer $levels {
+  for {set index 0} {$index < [llength $windows]} {incr index} {
+    set floor_area($layer,$index) 0.0
+  }
+}
+set candidates {}
+set fill_windows {}
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  set box [$fill getRect]
+  set fill_x1 [$box xMin]
+  set fill_y1 [$box yMin]
+  set fill_x2 [$box xMax]
+  set fill_y2 [$box yMax]
+  set taken [dict exists $removed $fill]
+  set index -1
+  foreach item $windows {
+    incr index
+    lassign $item x1 y1 x2 y2
+    set overlap_x [expr {min($x2, $fill_x2) - max($x1, $fill_x1)}]
+    if {$overlap_x <= 0} continue
+    set overlap_y [expr {min($y2, $fill_y2) - max($y1, $fill_y1)}]
+    if {$overlap_y > 0} {
+      set area [expr {double($overlap_x) * $overlap_y / ((double($x2) - $x1) * ($y2 - $y1))}]
+      if {$taken} {
+        dict lappend candidates "$layer $index" [list [dict get $removed $fill] $fill]
+        dict lappend fill_windows $fill [list $layer,$index $area]
+      } else {
+        set floor_area($layer,$index) [expr {$floor_area($layer,$index) + $area}]
+      }
+    }
+  }
+}
+set kept 0
+foreach layer $levels {
+  set lowest {}
+  set index 0
+  foreach item $windows {
+    lassign $item x1 y1 x2 y2
+    set key "$layer [format %.0f [expr {$x1 / double($units)}]] [format %.0f [expr {$y1 / double($units)}]]"
+    if {![dict exists $drawn $key]} {
+      error "window floor: no drawn density of $key in $floor_report"
+    }
+    set density [expr {[dict get $drawn $key] + $floor_area($layer,$index)}]
+    if {$density < $floor_target && [dict exists $candidates "$layer $index"]} {
+      foreach candidate [lsort -real -decreasing -index 0 [dict get $candidates "$layer $index"]] {
+        if {$density >= $floor_target} break
+        set fill [lindex $candidate 1]
+        if {![dict exists $removed $fill]} continue
+        dict unset removed $fill
+        incr kept
+        foreach share [dict get $fill_windows $fill] {
+          lassign $share where area
+          set floor_area($where) [expr {$floor_area($where) + $area}]
+          if {$where eq "$layer,$index"} {
+            set density [expr {$density + $area}]
+          }
+        }
+      }
+    }
+    if {![llength $lowest] || $density < [lindex $lowest 0]} {
+      set lowest [list $density $key]
+    }
+    incr index
+  }
+  puts [format "window floor: %s lowest %.2f%% at (%s) um" $layer [expr {100 * [lindex $lowest 0]}] \
+    [join [lrange [lindex $lowest 1] 1 2] ", "]]
+  if {[lindex $lowest 0] < $floor_target} {
+    puts "WARNING: window floor: $layer stays under [expr {100 * $floor_target}]% with all of its fill"
+  }
+}
+puts "window floor: $kept fill shapes kept that the timed fill would take away"
+
 foreach fill [dict keys $removed] {
   odb::dbFill_destroy $fill
 }
-puts "timed fill: [dict size $critical] nets under $timed_slack ns of slack, $wires routed, [dict size $removed] fill\
-  shapes taken away"
+puts "timed fill: [dict size $removed] fill shapes taken away"
 
 set fill_count {}
 foreach fill [[ord::get_db_block] getFills] {

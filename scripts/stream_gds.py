@@ -15,8 +15,11 @@ sram = os.path.join(kit, "libs.ref", "sg13g2_sram")
 srams = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 top_name = "tdp_top"
 folder = build_dir  # noqa: F821, given by klayout -rd
-def_file = os.path.join(folder, "final.def")
-gds_file = os.path.join(folder, "final.gds")
+# The final stage's DEF by default; -rd stage=NAME streams NAME.def, as the fill's window floor does with
+# the setup ECO stage's DEF before fill (flow/fill.tcl).
+stage = globals().get("stage", "final")
+def_file = os.path.join(folder, stage + ".def")
+gds_file = os.path.join(folder, stage + ".gds")
 
 # The SRAM views hold empty placeholder cells of their bit-cell kit.
 empty_allowed = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
