@@ -159,7 +159,7 @@ $(BUILD)/12_setup_eco.sha: $(BUILD)/11_pin_eco.odb FORCE
 
 # Passes of flow/setup_eco.tcl: the first starts from the pin ECO's result and its extraction, each next one
 # from the last one's database and in-session extraction, each read through DEF. Another pass runs while the
-# last one ends with a setup or hold miss (12_setup_eco_N.open), three at the most; the last pass's database
+# last one ends with setup under the fill allowance or a hold miss (12_setup_eco_N.open), three at the most; the last pass's database
 # and slow-corner extraction are the stage's result.
 SETUP_ECO_PASSES := 3
 $(BUILD)/12_setup_eco.odb: $(BUILD)/12_setup_eco.sha $(BUILD)/11_pin_eco.spef

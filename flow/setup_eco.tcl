@@ -14,8 +14,8 @@ set ::clock_tree_built 1
 # saves the design unchanged. On the third pin ECO pass of run 031 the buffers (19 at 0.6 ns) took the
 # estimate from -0.198 to -0.014 ns, and sizing to +0.040 ns.
 # The stage runs in passes (Makefile): the first from the pin ECO's result and its extraction, each next one
-# from the last pass's database and in-session extraction, while a pass ends with a setup or hold miss
-# (WHAT IS LEFT OPEN, at the end), three at the most. In run 031 the first pass ended at -0.005 ns at slow
+# from the last pass's database and in-session extraction, while a pass ends with setup under the fill
+# allowance or a hold miss (WHAT IS LEFT OPEN, at the end), three at the most. In run 031 the first pass ended at -0.005 ns at slow
 # on one phasor loop path, where its estimate had read +0.040 ns.
 foreach name {SETUP_ECO_FROM SETUP_ECO_SPEF SETUP_ECO_TO} {
   if {![info exists ::env($name)]} {
@@ -171,14 +171,19 @@ read_scaled_spef $build_dir/$to.session.spef ${to}_session
 report_stage $to
 
 # WHAT IS LEFT OPEN
-# Each clock, corner and check with negative slack after this pass, one a line, in ${to}.open; the Makefile
-# runs another pass while the file is not empty.
+# Each clock, corner and check under its floor after this pass, one a line, in ${to}.open; the Makefile
+# runs another pass while the file is not empty. Hold's floor is 0. Setup's is the fill allowance, since the
+# fill added in the final stage slows the paths that sign-off times without it: in run 031 the path from
+# g_lane[0].u_lane.first to u_term_mul.re_save[54] had +0.0138 ns in sign-off and -0.0002 ns with the fill
+# on VSS (make filled-timing), 0.014 ns lost though the timed fill keeps clear of its nets.
+set fill_allowance 0.04
 set left_open {}
 foreach clock {clk_core clk_cfg} {
-  foreach {corner side check} {slow max setup fast min hold slow min hold} {
+  foreach {corner side check floor} [list slow max setup $fill_allowance fast min hold 0.0 slow min hold 0.0] {
     lassign [clock_slack $clock $corner $side] worst total count
-    if {$worst < 0.0} {
-      lappend left_open [format "%s %s %s %.3f ns, %d endpoints" $clock $corner $check $worst $count]
+    if {$worst < $floor} {
+      lappend left_open [format "%s %s %s %.3f ns under %.3f ns, %d endpoints" $clock $corner $check $worst \
+        $floor $count]
     }
   }
 }

@@ -47,7 +47,8 @@ layout.read(gds)  # noqa: F821, given by klayout -rd
 top = layout.top_cell()
 die = top.dbbox()
 columns, rows = starts(die.left, die.right), starts(die.bottom, die.top)
-print(f"die {die.width():.2f} x {die.height():.2f} um, {len(columns) * len(rows)} windows of {WINDOW:.0f} um, tiles of {TILE:.0f} um")
+print(f"die {die.width():.2f} x {die.height():.2f} um, {len(columns) * len(rows)} windows of {WINDOW:.0f} um, "
+      f"tiles of {TILE:.0f} um")
 for name, pairs in LAYERS.items():
     processor = pya.TilingProcessor()
     inputs = []
