@@ -103,6 +103,21 @@ foreach path [find_timing_paths -corner slow -path_delay max -slack_max $timed_s
   }
 }
 
+# An SRAM's clock tap drives its own wire of up to 1,300 um (flow/clock.tcl), whose slew sets the SRAM's
+# access time. In run 031 bank a0's tap wire (2,676 um) went from 0.586 ns of slew at slow in sign-off to
+# 0.710 ns with the fill on VSS, and the path from that SRAM to u_pulse_buffer.data_a[252] from +0.040 to
+# -0.072 ns. Each SRAM clock net is therefore kept clear as well, with the least slack found above.
+set least [tcl::mathfunc::min 0.0 {*}[dict values $critical]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock [[$inst findITerm A_CLK] getNet]
+    if {$clock eq "NULL"} {
+      error "timed fill: [$inst getName]/A_CLK has no net"
+    }
+    dict set critical [$clock getName] $least
+  }
+}
+
 # Fill shapes by layer and 20 um bin
 set bin [expr {20 * $units}]
 set fills_by_bin {}
@@ -157,8 +172,8 @@ dict for {name slack} $critical {
     set last [list $layer $x $y]
   }
 }
-puts "timed fill: [dict size $critical] nets under $timed_slack ns of slack, $wires routed, [dict size $removed] fill\
-  shapes to take away"
+puts "timed fill: [dict size $critical] nets under $timed_slack ns of slack or SRAM clocks, $wires routed,\
+  [dict size $removed] fill shapes to take away"
 
 # WINDOW FLOOR
 # The kit asks for 25% of every layer in every 800 um window. In run 031 the timed fill took 74,585 shapes
