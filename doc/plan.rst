@@ -530,7 +530,14 @@ again, and on the layers above and below within 1 um. The slack comes from
 the setup ECO stage's extraction at sign-off's slow corner. On run 028's
 database this took away 57,321 of 617,409 fill shapes around 1,326
 nets, and the worst path with the fill on ``VSS`` read +0.051 ns against
-+0.063 ns without fill.
++0.063 ns without fill. The wires of the 11 SRAM clock taps are kept clear
+the same way, since their slew sets each SRAM's access time: on run 031's
+layout, bank a0's clock pin went from 0.586 ns of slew at slow without fill
+to 0.710 ns with the fill on ``VSS``, and its path into
+``u_pulse_buffer.data_a[252]`` from +0.040 to -0.072 ns; with the tap wires
+kept clear, a fill of the same database read 0.624 ns and -0.002 ns there.
+The setup ECO stage runs another pass while setup at slow is under 0.04 ns,
+an allowance for the fill (run 031's worst path lost 0.014 ns to it).
 
 The spacing of fill to every other wire bounds the coupling that the rest of
 the fill adds. Each layer keeps the widest spacing at which its emptiest

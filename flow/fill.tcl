@@ -106,7 +106,8 @@ foreach path [find_timing_paths -corner slow -path_delay max -slack_max $timed_s
 # An SRAM's clock tap drives its own wire of up to 1,300 um (flow/clock.tcl), whose slew sets the SRAM's
 # access time. In run 031 bank a0's tap wire (2,676 um) went from 0.586 ns of slew at slow in sign-off to
 # 0.710 ns with the fill on VSS, and the path from that SRAM to u_pulse_buffer.data_a[252] from +0.040 to
-# -0.072 ns. Each SRAM clock net is therefore kept clear as well, with the least slack found above.
+# -0.072 ns. Each SRAM clock net is therefore kept clear as well, with the least slack found above. On run
+# 031's setup ECO database that gave 0.624 ns there with the fill on VSS, and -0.002 ns on that path.
 set least [tcl::mathfunc::min 0.0 {*}[dict values $critical]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
