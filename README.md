@@ -103,19 +103,32 @@ ECO script or metal patch of an earlier layout is kept in the tree.
 Open in release 1.2:
 
 - The slew at bank a0's clock pin, above. Its clock tap
-  (`sram_clock_tap_3`, an `sg13g2_buf_16`) stands where the clock stage put
-  it, at (262.1, 1270.1) um in the west logic strip, 1.83 mm (in x plus y)
-  from the pin at (1071.5, 251.7) um. The pin ECO stage listed
-  the pin within its 30% margin after every pass but leaves clock taps to the
-  clock stage, which placed it. The mend belongs in the clock stage (a tap
-  near its SRAM, or a buffer at the pin with the lead kept in its window),
-  followed by a new layout and sign-off; it was not made in this run.
-- Metal5 density in two 800 um windows at the west edge (22.22% and
-  22.57%, against 25%; 26.67% lowest in run 030). The cause was not traced.
-  The first suspect is the timed fill, which takes fill away along the nets
-  of the paths under 0.3 ns of slack: in run 031 it took 74,585 fill shapes
-  away around 1,803 nets, against 57,321 around 1,326 on run 028's database
-  (plan, Fill); run 030's count was not kept.
+  (`sram_clock_tap_3`, an `sg13g2_buf_16`) stood 1.83 mm (in x plus y) from
+  the pin, and its wire was routed over 2,676 um. The clock stage had hung
+  it there after the tap's lead swung between two tree buffers, at 1,010 and
+  1,150 um, for five rounds. The clock stage now takes only tree buffers
+  within 1,300 um of the pin, and where its rounds run out each SRAM keeps
+  the buffer whose measured lead came nearest the target (commit `b82f004`).
+  On run 031's placed database it then hung bank a0 at 1,010 um (lead
+  0.415 ns at placement).
+- Metal5 density in two windows at the west edge. On run 031's setup ECO
+  database, fill at Metal5's spacing of 2.0 um reached only 25.44% in the
+  worse window even with every shape that the timed fill took kept. The
+  final stage now measures each window before fill and keeps the timed
+  fill's shapes where a window would fall under 26%, and Metal5 fill comes to
+  1.0 um of other metal (commit `1c60bed`; plan, Fill): a fill of that
+  database then read 28.89% at least on Metal5 and 26.00% on Metal2 and
+  Metal3.
+- Setup with the fill. The timed fill now keeps clear of the 11 SRAM clock
+  nets too, which took bank a0's path from -0.072 to -0.002 ns with the fill
+  on `VSS` on a fill of run 031's setup ECO database, and the setup ECO
+  stage runs another pass while setup at slow is under 0.04 ns (commits
+  `0034ed1`, `d8498af`). The lane 0 path from `first` to
+  `u_term_mul.re_save[54]` read -0.001 ns there; the allowance is there to
+  cover it in the next layout.
+- These mends need a new layout from the clock stage on. That layout, run
+  032, and its sign-off are not finished at this commit, so the table above
+  is still run 031's.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
