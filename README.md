@@ -126,9 +126,12 @@ Open in release 1.2:
   `0034ed1`, `d8498af`). The lane 0 path from `first` to
   `u_term_mul.re_save[54]` read -0.001 ns there; the allowance is there to
   cover it in the next layout.
-- These mends need a new layout from the clock stage on. That layout, run
-  032, and its sign-off are not finished at this commit, so the table above
-  is still run 031's.
+- These mends need a new layout from the clock stage on. Run 032 laid it
+  out to detailed routing and was stopped in the ECO stage when its machine
+  was shut down, which took its build folder with it. Run 033 lays the same
+  flow out from synthesis in an empty build folder. Neither it nor its
+  sign-off is finished at this commit, so the table above is still run
+  031's.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
