@@ -42,3 +42,43 @@ The clock stage's SRAM leads and taps (placement estimates, slow) are those
 of run 032: bank a0 hangs at 1,010 um with a lead of 0.415 ns, the one lead
 outside the stage's own window of 0.42 to 0.5 ns (the specification's range
 is 0.3 to 0.6 ns, extracted).
+
+ECO and pin ECO stages
+----------------------
+
+The ECO stage ran from 05:18 to 06:03 UTC and ended at -0.110 ns of setup at
+slow (11 endpoints) and +0.042 ns of hold at fast on its own estimate. On
+the extraction at the sign-off corners, which the pin ECO stage reads, the
+same database read -0.504 ns at slow (98 endpoints) and +0.046 ns at fast.
+
+Each pin ECO pass's figures are its own report on the extraction made after
+its save (the next pass's starting point):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass (UTC)
+     - cells added (fill and decap taken out to make room counted against
+       them), nets rerouted
+     - setup at slow
+     - hold at fast
+     - items left open
+   * - 1 (06:03 to 07:05)
+     - -1,033, 626; then -37 and 18 nets in an antenna round
+     - -0.374 ns, 89 endpoints
+     - +0.028 ns
+     - 25: 20 SRAM data inputs within their slew margin, 4 SRAM outputs
+       within their capacitance margin, and bank a2's clock lead (0.546 ns,
+       outside the stage's window of 0.36 to 0.54 ns)
+   * - 2 (07:05 to 08:10)
+     - -204, 163; then -11 and 3 nets in an antenna round
+     - -0.365 ns, 71 endpoints
+     - +0.048 ns
+     - 6 SRAM data inputs within their slew margin (banks a2, b3, b0)
+
+Bank a0's clock pin, run 031's sign-off miss, is among no pass's open items.
+The worst setup paths after pass 2 run from lane 0's ``first`` flag and
+``seed[28]`` into the phasor multipliers' ``re_save`` registers, as in run
+031; setup below 0.04 ns is the setup ECO stage's to repair. Pass 3 started
+at 08:10 UTC. The rest of the stage and everything after it are not part of
+this record at this commit.

@@ -129,9 +129,10 @@ Open in release 1.2:
 - These mends need a new layout from the clock stage on. Run 032 laid it
   out to detailed routing and was stopped in the ECO stage when its machine
   was shut down, which took its build folder with it. Run 033 lays the same
-  flow out from synthesis in an empty build folder. Neither it nor its
-  sign-off is finished at this commit, so the table above is still run
-  031's.
+  flow out from synthesis in an empty build folder; it repeats run 032's
+  figures to detailed routing and was in its pin ECO stage at this commit
+  (`runs/033-release-1.2-layout.rst`). Neither it nor its sign-off is
+  finished, so the table above is still run 031's.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
