@@ -75,10 +75,21 @@ its save (the next pass's starting point):
      - -0.365 ns, 71 endpoints
      - +0.048 ns
      - 6 SRAM data inputs within their slew margin (banks a2, b3, b0)
+   * - 3 (08:10 to 09:04)
+     - -102, 91; then -3 and 1 net in an antenna round
+     - -0.442 ns, 72 endpoints
+     - +0.053 ns
+     - none
 
-Bank a0's clock pin, run 031's sign-off miss, is among no pass's open items.
-The worst setup paths after pass 2 run from lane 0's ``first`` flag and
-``seed[28]`` into the phasor multipliers' ``re_save`` registers, as in run
-031; setup below 0.04 ns is the setup ECO stage's to repair. Pass 3 started
-at 08:10 UTC. The rest of the stage and everything after it are not part of
-this record at this commit.
+Bank a0's clock pin, run 031's sign-off miss, is among no pass's open items,
+and the stage ended after pass 3 with nothing open (09:05 UTC, with its
+extraction). Its setup at slow, -0.442 ns, is 0.26 ns worse than run 031's
+pin ECO result (-0.182 ns). The worst path runs from lane 0's ``seed[28]``
+into lane 1's phasor multiplier (``u_w_mul.re_save[47]``): the flop's
+``sg13g2_sdfrbp_1`` drives 0.19 pF with 1.20 ns of slew at slow (1.17 ns
+of delay), and an ``sg13g2_xnor2_1`` on the path drives 0.07 pF with
+0.95 ns of slew. Both are drivers over 0.6 ns of slew on a setup path, which
+the setup ECO stage buffers. The next paths run from lane 0's ``first``
+flag into the same multipliers, as in run 031. The setup ECO stage's first
+pass started at 09:05 UTC. The rest of the stage and everything after it
+are not part of this record at this commit.

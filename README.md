@@ -130,7 +130,7 @@ Open in release 1.2:
   out to detailed routing and was stopped in the ECO stage when its machine
   was shut down, which took its build folder with it. Run 033 lays the same
   flow out from synthesis in an empty build folder; it repeats run 032's
-  figures to detailed routing and was in its pin ECO stage at this commit
+  figures to detailed routing and was in its setup ECO stage at this commit
   (`runs/033-release-1.2-layout.rst`). Neither it nor its sign-off is
   finished, so the table above is still run 031's.
 - The release and record runs of the sign-off command on release 1.2.
