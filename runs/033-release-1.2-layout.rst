@@ -90,6 +90,29 @@ into lane 1's phasor multiplier (``u_w_mul.re_save[47]``): the flop's
 of delay), and an ``sg13g2_xnor2_1`` on the path drives 0.07 pF with
 0.95 ns of slew. Both are drivers over 0.6 ns of slew on a setup path, which
 the setup ECO stage buffers. The next paths run from lane 0's ``first``
-flag into the same multipliers, as in run 031. The setup ECO stage's first
-pass started at 09:05 UTC. The rest of the stage and everything after it
-are not part of this record at this commit.
+flag into the same multipliers, as in run 031.
+
+Setup ECO stage
+---------------
+
+Each pass's figures are its own report on the extraction made after its
+save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass (UTC)
+     - drivers buffered; cells added, nets rerouted
+     - setup at slow
+     - hold at fast
+   * - 1 (09:05 to 09:29)
+     - 22; -130, 96
+     - -0.143 ns, 6 endpoints
+     - +0.051 ns
+
+After pass 1 the worst paths are a carry in ``u_regs``'s ``CELL_COUNT``
+(``cell_count[1]`` to ``cell_count[31]``, -0.143 ns), the search control's
+``fetch_base[0]`` to ``read_data[18]`` (-0.11 ns) and lane 0's ``first`` flag
+into its phasor multiplier (-0.09 ns). Pass 2 started at 09:29 UTC; the rest
+of the stage and everything after it are not part of this record at this
+commit.
