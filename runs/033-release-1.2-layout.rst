@@ -109,10 +109,19 @@ save:
      - 22; -130, 96
      - -0.143 ns, 6 endpoints
      - +0.051 ns
+   * - 2 (09:29 to 09:55)
+     - 1; -17, 14
+     - -0.156 ns, 5 endpoints
+     - +0.051 ns
 
 After pass 1 the worst paths are a carry in ``u_regs``'s ``CELL_COUNT``
 (``cell_count[1]`` to ``cell_count[31]``, -0.143 ns), the search control's
 ``fetch_base[0]`` to ``read_data[18]`` (-0.11 ns) and lane 0's ``first`` flag
-into its phasor multiplier (-0.09 ns). Pass 2 started at 09:29 UTC; the rest
-of the stage and everything after it are not part of this record at this
-commit.
+into its phasor multiplier (-0.09 ns). After pass 2 the ``CELL_COUNT``
+carry is worse (``cell_end`` to ``cell_count[31]``, -0.156 ns): its ripple
+chain alternates ``sg13g2_nand2_2`` gates with ``sg13g2_inv_16`` inverters
+whose input load (about 0.05 pF each) gives each NAND 0.27 ns of slew, and
+the stage's sizing and its slew rule (drivers over 0.6 ns) do not reach it.
+The stage is not converging on that path. Pass 3, the last, started at
+09:55 UTC; the rest of the stage and everything after it are not part of
+this record at this commit.
