@@ -133,6 +133,11 @@ Open in release 1.2:
   figures to detailed routing and was in its setup ECO stage at this commit
   (`runs/033-release-1.2-layout.rst`). Neither it nor its sign-off is
   finished, so the table above is still run 031's.
+- Setup in run 033's setup ECO stage: its passes took setup at slow from
+  -0.442 to -0.143 and then -0.156 ns, on the `CELL_COUNT` carry chain
+  (`cell_end` to `u_regs.cell_count[31]`), whose `sg13g2_inv_16` inverters
+  load each NAND of the ripple chain to 0.27 ns of slew. The stage's sizing
+  and slow-driver rule do not reach that path.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
