@@ -113,6 +113,10 @@ save:
      - 1; -17, 14
      - -0.156 ns, 5 endpoints
      - +0.051 ns
+   * - 3 (09:55 to 10:21)
+     - see the stage log; stage result
+     - -0.142 ns, 4 endpoints (TNS -0.210 ns)
+     - +0.051 ns
 
 After pass 1 the worst paths are a carry in ``u_regs``'s ``CELL_COUNT``
 (``cell_count[1]`` to ``cell_count[31]``, -0.143 ns), the search control's
@@ -122,6 +126,12 @@ carry is worse (``cell_end`` to ``cell_count[31]``, -0.156 ns): its ripple
 chain alternates ``sg13g2_nand2_2`` gates with ``sg13g2_inv_16`` inverters
 whose input load (about 0.05 pF each) gives each NAND 0.27 ns of slew, and
 the stage's sizing and its slew rule (drivers over 0.6 ns) do not reach it.
-The stage is not converging on that path. Pass 3, the last, started at
-09:55 UTC; the rest of the stage and everything after it are not part of
-this record at this commit.
+The stage is not converging on that path. Pass 3, the last, ended at
+-0.142 ns at slow on ``cell_count[1]`` to ``cell_count[31]`` (then
+``cell_count[30]`` at -0.04 ns and lane 0's ``first`` flag at -0.02 ns),
+under both zero and the stage's fill allowance of 0.04 ns. The inverters of
+that carry are ``sg13g2_inv_16`` already in the detailed placement database,
+so they come from synthesis or placement repair, not from the ECO stages.
+The final stage started at 10:21 UTC; its result and everything after it are
+not part of this record at this commit. This layout misses setup at slow,
+so it cannot be signed off as it stands.
