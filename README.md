@@ -136,7 +136,7 @@ Open in release 1.2:
 - Setup in run 033's setup ECO stage: its passes took setup at slow from
   -0.442 to -0.143, -0.156 and, after its last pass, -0.142 ns, on the
   `CELL_COUNT` carry chain
-  (`cell_end` to `u_regs.cell_count[31]`), whose `sg13g2_inv_16` inverters
+  (from `u_regs.cell_count[1]` or `cell_end` to `u_regs.cell_count[31]`), whose `sg13g2_inv_16` inverters
   load each NAND of the ripple chain to 0.27 ns of slew. The stage's sizing
   and slow-driver rule do not reach that path.
 - The release and record runs of the sign-off command on release 1.2.
