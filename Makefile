@@ -182,7 +182,7 @@ $(BUILD)/12_setup_eco.odb: $(BUILD)/12_setup_eco.sha $(BUILD)/11_pin_eco.spef
 	cp $(BUILD)/$$from.odb $(BUILD)/12_setup_eco.odb.new && mv $(BUILD)/12_setup_eco.odb.new $(BUILD)/12_setup_eco.odb
 
 $(BUILD)/final.sha: $(BUILD)/12_setup_eco.odb FORCE
-	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl scripts/stream_gds.py \
+	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl flow/eco_lib.tcl scripts/stream_gds.py \
 	  scripts/window_density.py $(SETUP) $(CONSTRAINTS))
 
 # The final stage reads the setup ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF). That DEF is also

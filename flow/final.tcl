@@ -82,5 +82,10 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+# scan_en is reported as the ECO stages time it (flow/eco_lib.tcl, SCAN ENABLE TIMING), after the timed fill,
+# which reads the setup ECO's slack. Without it, run 033's final report read scan_en's hold from the clock
+# source, -0.357 ns at fast on 4,156 endpoints, where the setup ECO stage had read +0.051 ns.
+source [file join $flow_dir eco_lib.tcl]
+time_scan_enable
 report_stage final
 check_antennas

@@ -9,8 +9,9 @@ set ::clock_tree_built 1
 # -0.198 ns of setup at slow: one worst path ended on an sg13g2_o21ai_1 (the kit's only size) that drives
 # 440 um of wire to g_lane[0].u_lane.rate_d[24], with 1.53 ns of slew and 1.29 ns of delay at slow, which
 # every pass left as it was. This stage reads the pin ECO's result and its extraction and puts a buffer
-# beside every driver on a setup path under the margin whose slew at slow is over slow_driver_slew; then it
-# repairs hold and setup as the pin ECO does, and reroutes what changed. With setup within the margin it
+# beside every driver on a setup path under the margin whose slew at slow is over slow_driver_slew, takes
+# down oversized inverters and buffers that slow their drivers on such paths (OVERSIZED LOADS ON SETUP
+# PATHS); then it repairs hold and setup as the pin ECO does, and reroutes what changed. With setup within the margin it
 # saves the design unchanged. On the third pin ECO pass of run 031 the buffers (19 at 0.6 ns) took the
 # estimate from -0.198 to -0.014 ns, and sizing to +0.040 ns.
 # The stage runs in passes (Makefile): the first from the pin ECO's result and its extraction, each next one
@@ -27,6 +28,7 @@ set to $::env(SETUP_ECO_TO)
 set setup_margin 0.2
 set hold_margin 0.05
 set slow_driver_slew 0.6
+set load_slew 0.2
 
 # DESIGN FROM DEF
 # As in the pin ECO and final stages (flow/pin_eco.tcl, DESIGN FROM DEF).
@@ -88,6 +90,72 @@ proc slow_drivers {} {
   return $drivers
 }
 
+# OVERSIZED LOADS ON SETUP PATHS
+# An inverter or buffer on a setup path under the margin whose input slew at slow is over load_slew, and
+# which is larger than size 2, is tried at each smaller size of its kind, and keeps the size that gives the
+# best setup slack through its driver, while that driver's hold slack stays at the hold margin or at what
+# it was, and its own output slew within the flow's maximum transition. Sizing up cannot mend a driver
+# that the kit has no larger size of and that a large load slows down: in run 033 the three passes of this
+# stage ended at -0.143, -0.156 and -0.142 ns at slow on the CELL_COUNT ripple carry, from
+# u_regs.cell_count[1] to cell_count[31], where each sg13g2_nand2_2 drove one sg13g2_inv_16 with 0.27 ns
+# of slew. On that pass's result and extraction, this step took 15 cells down (10 of those inverters) and
+# the estimate from -0.142 to +0.004 ns. Returns the list of cells that changed size.
+proc oversized_loads {} {
+  set cells {}
+  foreach path_end [find_timing_paths -corner slow -path_delay max -slack_max $::setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_driver] || [$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      if {[dict exists $cells $name]} continue
+      if {![regexp {^sg13g2_(inv|buf)_([0-9]+)$} [get_property $inst ref_name] -> kind size] || $size <= 2} {
+        continue
+      }
+      if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $::load_slew} {
+        dict set cells $name [list $slew [get_property $path_end slack]]
+      }
+    }
+  }
+  return $cells
+}
+
+proc downsize_loads {} {
+  set resized {}
+  dict for {name figures} [oversized_loads] {
+    lassign $figures slew slack
+    set inst [get_cells $name]
+    set original [get_property $inst ref_name]
+    regexp {^sg13g2_(inv|buf)_([0-9]+)$} $original -> kind size
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set output [get_pins $name/[expr {$kind eq "inv" ? "Y" : "X"}]]
+    set best $original
+    set best_setup [get_property $driver slack_max]
+    set hold_floor [expr {min([get_property $driver slack_min], $::hold_margin)}]
+    foreach smaller {2 4 8} {
+      if {$smaller >= $size} break
+      replace_cell $inst sg13g2_${kind}_$smaller
+      set setup [get_property $driver slack_max]
+      if {$setup > $best_setup + 0.001 && [get_property $driver slack_min] >= $hold_floor
+          && [get_property $output slew_max] <= $::flow_max_transition} {
+        set best sg13g2_${kind}_$smaller
+        set best_setup $setup
+      }
+    }
+    replace_cell $inst $best
+    if {$best ne $original} {
+      puts [format "oversized load %s: %s to %s, slew at its input %.3f ns, path slack %.3f ns, slack through its driver now %.3f ns" \
+        $name $original $best $slew $slack $best_setup]
+      lappend resized $name
+    }
+  }
+  return $resized
+}
+
 set repair [expr {[lindex [clock_slack clk_core slow max] 0] < $setup_margin
   || [lindex [clock_slack clk_cfg slow max] 0] < $setup_margin}]
 puts "setup within the margin of $setup_margin ns: [expr {$repair ? "no" : "yes"}]"
@@ -130,6 +198,8 @@ if {$repair} {
     est::estimate_parasitic_net $driven
   }
   puts "slow drivers buffered: $count"
+  # The cells taken down keep the extraction of their nets until the reroute.
+  puts "oversized loads taken down: [llength [downsize_loads]]"
 
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100
