@@ -132,6 +132,24 @@ The stage is not converging on that path. Pass 3, the last, ended at
 under both zero and the stage's fill allowance of 0.04 ns. The inverters of
 that carry are ``sg13g2_inv_16`` already in the detailed placement database,
 so they come from synthesis or placement repair, not from the ECO stages.
-The final stage started at 10:21 UTC; its result and everything after it are
-not part of this record at this commit. This layout misses setup at slow,
-so it cannot be signed off as it stands.
+The final stage ran from 10:21 to 10:30 UTC. Its report, on its own
+extraction with the fill in:
+
+.. code-block:: text
+
+   clock    corner check     wns_ns      tns_ns  endpoints
+   clk_core slow   setup     -0.036      -0.036          1
+   clk_core fast   hold      -0.357    -301.842       4156
+   clk_core slow   hold      -0.563    -821.559       4981
+   clk_cfg  slow   setup      1.485       0.000          0
+   clk_cfg  fast   hold      -0.326     -43.650        156
+   clk_cfg  slow   hold      -0.401     -48.028        156
+
+The setup miss is ``cell_count[1]`` to ``cell_count[31]``. The hold figures
+are paths from ``scan_en`` (``scan_en`` to ``cfg_rdata[27]``, -0.40 ns at
+slow): the final stage read ``scan_en``'s input delay from the clock source
+(flow/scan_free.sdc) and not as the ECO stages time it, where the setup ECO
+stage's last pass read +0.051 ns at fast. The final stage times ``scan_en``
+as the ECO stages do since ``587bd1a``. No sign-off ran on this layout: it
+misses setup at slow, so it cannot be signed off. Run 034 reruns the layout
+from the setup ECO stage with that stage mended.
