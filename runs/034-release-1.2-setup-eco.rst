@@ -38,11 +38,22 @@ save:
      - 22; 16; -116, 107
      - -0.107 ns, 3 endpoints (TNS -0.165 ns)
      - +0.052 ns
+   * - 2 (15:37 to 16:19)
+     - 1; 2; -15, 14
+     - -0.043 ns, 1 endpoint
+     - +0.052 ns
 
 Pass 1 took the ten ``CELL_COUNT`` inverters down as above; the carry is no
 longer among the worst paths. The worst path after it runs from
 ``u_search_ctrl.fetch_base[0]`` to ``read_data[18]`` (-0.11 ns), through a
 chain of six placement fanout buffers (2.2 ns) and an ``sg13g2_o21ai_1``
 with 0.56 ns of slew, under the stage's 0.6 ns slow-driver rule. The
-resizer's estimate at the end of its repair had read +0.150 ns against the
-margin; the extraction after the reroute reads 0.26 ns less.
+last line of the resizer's repair table in pass 1's log reads a WNS of
+0.150 ns on its estimates; the extraction after the reroute reads -0.107 ns.
+
+Pass 2 buffered one more driver and took that path's buffer
+``setup_eco_buffer_1112`` down from ``sg13g2_buf_4`` to ``sg13g2_buf_2``;
+``fetch_base[0]`` to ``read_data[18]`` stayed the worst path, at -0.043 ns,
+under the stage's fill allowance of 0.04 ns, so pass 3 ran. The next paths
+are lane 0's ``first`` flag into ``u_term_mul.im_save[14]`` (+0.01 ns) and
+lane 1's ``w_state[26]`` into ``u_term_mul.im_save[15]`` (+0.02 ns).
