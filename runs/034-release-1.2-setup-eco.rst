@@ -6,7 +6,7 @@ whose setup ECO stage takes down oversized inverters and buffers on setup
 paths (flow/setup_eco.tcl, OVERSIZED LOADS ON SETUP PATHS), and whose final
 stage reports ``scan_en`` as the ECO stages time it. It runs ``make
 build/tdp_top/final.gds`` at 8 flow threads in the clone of run 033, from
-14:54 UTC. No file that the stages up to the pin ECO stage read changed
+14:44 UTC. No file that the stages up to the pin ECO stage read changed
 after ``9bf3f79`` (their stamps hash the same content), so those databases
 are run 033's and equal a clean build of this commit at this thread count.
 
@@ -34,13 +34,17 @@ save:
      - drivers buffered; loads taken down; cells added, nets rerouted
      - setup at slow
      - hold at fast
-   * - 1 (14:54 to 15:37)
+   * - 1 (14:44 to 15:34)
      - 22; 16; -116, 107
      - -0.107 ns, 3 endpoints (TNS -0.165 ns)
      - +0.052 ns
-   * - 2 (15:37 to 16:19)
+   * - 2 (15:34 to 15:56)
      - 1; 2; -15, 14
      - -0.043 ns, 1 endpoint
+     - +0.052 ns
+   * - 3 (15:56 to 16:23)
+     - 1; 1; -40, 19
+     - -0.055 ns, 5 endpoints (TNS -0.147 ns)
      - +0.052 ns
 
 Pass 1 took the ten ``CELL_COUNT`` inverters down as above; the carry is no
@@ -57,3 +61,42 @@ Pass 2 buffered one more driver and took that path's buffer
 under the stage's fill allowance of 0.04 ns, so pass 3 ran. The next paths
 are lane 0's ``first`` flag into ``u_term_mul.im_save[14]`` (+0.01 ns) and
 lane 1's ``w_state[26]`` into ``u_term_mul.im_save[15]`` (+0.02 ns).
+
+Pass 3, the last, ended at -0.055 ns at slow: lane 0's ``first`` flag into
+``u_w_mul.re_save[21]`` (-0.06 ns), ``fetch_base[0]`` to ``read_data[18]``
+and lane 1's ``w_state[26]`` into ``u_term_mul.im_save[15]`` (-0.05 ns
+each), then two paths at 0.00 ns. The passes do not converge: each mends
+the worst path of the last and leaves another one, a phasor loop path from a
+lane's ``first`` flag or ``w_state`` or the search control's read address,
+within a few tens of picoseconds of it. The ``CELL_COUNT`` carry stays mended.
+
+Final stage
+-----------
+
+The final stage ended at 16:35 UTC and the GDS was streamed by 16:36. The
+timed fill took away 73,871 shapes and kept 209 for the window floor; the
+lowest windows before fill are Metal2 26.14% and Metal3 26.00% (at the
+floor), Metal5 30.75%. Its report, on its own extraction read at both
+corners without sign-off's capacitance scale (flow/final.tcl, EXTRACTED
+TIMING), and with ``scan_en`` timed as the ECO stages time it:
+
+.. code-block:: text
+
+   clock    corner check     wns_ns      tns_ns  endpoints
+   clk_core slow   setup      0.196       0.000          0
+   clk_core fast   hold       0.053       0.000          0
+   clk_core slow   hold       0.141       0.000          0
+   clk_cfg  slow   setup      1.485       0.000          0
+   clk_cfg  fast   hold       0.201       0.000          0
+   clk_cfg  slow   hold       0.910       0.000          0
+
+That setup figure is not sign-off's: the setup ECO stage reads the
+extraction with sign-off's capacitance scale of 1.12 at slow, and there the
+same layout (without fill) read -0.055 ns.
+
+Sign-off
+--------
+
+``make signoff`` started in the clone at ``1510ff7`` at 16:39 UTC (its
+stamps reuse the databases above). Its result is not part of this record at
+this commit.

@@ -343,4 +343,4 @@ cause of run 027's 9 ps), run 029 (trials on run 028: four copies of the pulse-0
 clock delayed, the fill's shapes and spacings, and whether sign-off's extraction reads fill), run 030
 (release 1.1: fill, the loops' clock, filled timing and antenna figures in the abstract), run 031
 (release 1.2's layout: ``scan_en`` timed in shift, its tree rebuilt in the ECO stage, the pin ECO stage read
-through DEF, the setup ECO stage; SIGNOFF FAIL on the slew at SRAM bank a0's clock pin), run 032 (release 1.2 laid out again from the clock stage with the SRAM tap reach, the fill's window floor, the fill allowance of the setup ECO stage and SRAM clock nets clear of fill; stopped in the ECO stage when its machine was shut down), run 033 (the same flow from synthesis in an empty build folder; its figures to detailed routing equal run 032's).
+through DEF, the setup ECO stage; SIGNOFF FAIL on the slew at SRAM bank a0's clock pin), run 032 (release 1.2 laid out again from the clock stage with the SRAM tap reach, the fill's window floor, the fill allowance of the setup ECO stage and SRAM clock nets clear of fill; stopped in the ECO stage when its machine was shut down), run 033 (the same flow from synthesis in an empty build folder; its figures to detailed routing equal run 032's; setup ECO ended at -0.142 ns on the ``CELL_COUNT`` carry), run 034 (run 033 from the setup ECO stage with oversized loads taken down; its passes ended at -0.107, -0.043 and -0.055 ns at slow).
