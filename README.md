@@ -128,17 +128,21 @@ Open in release 1.2:
   cover it in the next layout.
 - These mends need a new layout from the clock stage on. Run 032 laid it
   out to detailed routing and was stopped in the ECO stage when its machine
-  was shut down, which took its build folder with it. Run 033 lays the same
-  flow out from synthesis in an empty build folder; it repeats run 032's
-  figures to detailed routing and was in its setup ECO stage at this commit
-  (`runs/033-release-1.2-layout.rst`). Neither it nor its sign-off is
-  finished, so the table above is still run 031's.
-- Setup in run 033's setup ECO stage: its passes took setup at slow from
-  -0.442 to -0.143, -0.156 and, after its last pass, -0.142 ns, on the
-  `CELL_COUNT` carry chain
-  (from `u_regs.cell_count[1]` or `cell_end` to `u_regs.cell_count[31]`), whose `sg13g2_inv_16` inverters
-  load each NAND of the ripple chain to 0.27 ns of slew. The stage's sizing
-  and slow-driver rule do not reach that path.
+  was shut down, which took its build folder with it. Run 033 laid the same
+  flow out from synthesis in an empty build folder
+  (`runs/033-release-1.2-layout.rst`); its setup ECO stage ended at
+  -0.142 ns at slow on the `CELL_COUNT` carry chain (`u_regs.cell_count[1]`
+  to `cell_count[31]`), whose `sg13g2_inv_16` inverters loaded each NAND of
+  the ripple chain to 0.27 ns of slew. The setup ECO stage now takes such
+  oversized inverters and buffers down (commit `587bd1a`), and run 034 reran
+  run 033 from that stage (`runs/034-release-1.2-setup-eco.rst`): the carry
+  is mended, but the stage's three passes ended at -0.107, -0.043 and
+  -0.055 ns at slow, each on another phasor loop or read address path
+  (lane 0's `first` flag into `u_w_mul.re_save[21]`, `fetch_base[0]` to
+  `read_data[18]`, lane 1's `w_state[26]` into `u_term_mul.im_save[15]`).
+  Setup at slow is therefore open in release 1.2's layout, and the stage
+  does not converge on these paths. `make signoff` on run 034's layout was
+  running at this commit; the table above is still run 031's.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
