@@ -98,5 +98,16 @@ Sign-off
 --------
 
 ``make signoff`` started in the clone at ``1510ff7`` at 16:39 UTC (its
-stamps reuse the databases above). Its result is not part of this record at
-this commit.
+stamps reuse the databases above). By 17:10 UTC its sign-off command had
+passed 22 groups, among them ``electrical`` (19 of 19: the slew at SRAM bank
+a0's clock pin, run 031's miss, is within the SRAM's limits), and failed one:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 424 s
+           fail setup/func/slow_1p08V_125C: -0.055204 ns (at least 0), g_lane[0].u_lane.first$_DFFE_PP_/Q to g_lane[0].u_lane.u_phasor_gen.u_w_mul.re_save[21]$_DFF_P_/D; 5 of 13727 endpoints miss, by 0.147 ns in all
+
+That is the setup ECO stage's last figure to the picosecond. The rest of
+the sign-off command (DRC, LVS, routing, IR drop, record) and the project's
+own checks after ``make reset-x`` (passed) were running at this commit. So
+run 034 is not signed off: it misses setup at slow by 0.055 ns.

@@ -141,8 +141,11 @@ Open in release 1.2:
   (lane 0's `first` flag into `u_w_mul.re_save[21]`, `fetch_base[0]` to
   `read_data[18]`, lane 1's `w_state[26]` into `u_term_mul.im_save[15]`).
   Setup at slow is therefore open in release 1.2's layout, and the stage
-  does not converge on these paths. `make signoff` on run 034's layout was
-  running at this commit; the table above is still run 031's.
+  does not converge on these paths. `make signoff` on run 034's layout
+  failed sign-off's `slack` group on that miss (setup/func/slow -0.055 ns, 5
+  of 13,727 endpoints) and passed its `electrical` group, where run 031 had
+  missed the slew at bank a0's clock pin; its other checks were running at
+  this commit. The table above is still run 031's.
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
