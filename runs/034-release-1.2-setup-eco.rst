@@ -97,17 +97,86 @@ same layout (without fill) read -0.055 ns.
 Sign-off
 --------
 
-``make signoff`` started in the clone at ``1510ff7`` at 16:39 UTC (its
-stamps reuse the databases above). By 17:10 UTC its sign-off command had
-passed 22 groups, among them ``electrical`` (19 of 19: the slew at SRAM bank
-a0's clock pin, run 031's miss, is within the SRAM's limits), and failed one:
+``make signoff`` ran in the clone at ``1510ff7`` from 16:39 to 18:12 UTC
+(its stamps reuse the databases above) and exited with an error. Its
+sign-off command ended in:
 
 .. code-block:: text
 
    FAIL  slack        29 of 30 items passed, 424 s
            fail setup/func/slow_1p08V_125C: -0.055204 ns (at least 0), g_lane[0].u_lane.first$_DFFE_PP_/Q to g_lane[0].u_lane.u_phasor_gen.u_w_mul.re_save[21]$_DFF_P_/D; 5 of 13727 endpoints miss, by 0.147 ns in all
+   FAIL  record       10 of 17 items passed, 0 s
+   SIGNOFF FAIL tdp_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
 
-That is the setup ECO stage's last figure to the picosecond. The rest of
-the sign-off command (DRC, LVS, routing, IR drop, record) and the project's
-own checks after ``make reset-x`` (passed) were running at this commit. So
-run 034 is not signed off: it misses setup at slow by 0.055 ns.
+``slack`` is the setup ECO stage's last figure to the picosecond. ``record``
+compares with ``runs/signoff.csv``, which release 1.1's record run wrote
+(power 124.67 mW against 118.09, the peak window's times, cell area, wire
+length, timed endpoints, exceptions); no record run of release 1.2 was made.
+Every other group passed, among them ``electrical`` (19 of 19: the slew at
+SRAM bank a0's clock pin, run 031's miss, is within the SRAM's limits),
+``drc`` (3 of 3, 5,187 s; density not checked by it), ``lvs``, ``routing``,
+``ir``, ``power`` and ``bench``. Figures from its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at slow, typical, fast (func)
+     - -0.055, +1.828, +2.598 ns
+   * - hold at fast, typical, slow (func and shift)
+     - +0.052, +0.114, +0.184 ns
+   * - shift setup at slow
+     - +14.571 ns
+   * - power in the peak window
+     - 124.67 mW
+   * - static IR drop, worst rail
+     - 14.15 mV, 1.18%
+   * - cell area, utilization
+     - 1,226,883 um2, 60.3%
+   * - wire length, vias
+     - 5,163,866 um, 518,152
+   * - DRC and router violations
+     - 0, 0
+
+The project's own checks in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan``
+     - passed
+   * - ``clock-report``
+     - passed: SRAM lead 0.430 to 0.515 ns at slow (0.30 to 0.60), 0.191 to
+       0.245 ns at fast
+   * - ``scan-flush``, ``reset-x``, ``antenna-strict``
+     - passed
+   * - ``filled-timing``
+     - **failed**: setup -0.0732 ns at slow with the fill on ``VSS``; hold
+       +0.0393 ns at fast; setup -0.2521 and -0.4429 ns with 5% and 10% more
+       wire capacitance
+   * - ``filled-timing-selftest``
+     - passed (the check failed a block with 60% more wire capacitance, by
+       2.3795 ns)
+   * - ``density-windows``
+     - lowest windows: Metal1 30.72%, Metal2 26.14%, Metal3 26.00%, Metal4
+       27.80%, Metal5 30.74%, TopMetal1 39.24%; all metal layers over the
+       kit's 25% (run 031's Metal5 miss is mended)
+   * - ``current-density``
+     - passed: worst 52.6% of the LEF limit at 1.25 times the power, a
+       Metal1 rail of VDD at (1121.7, 865.6) um
+
+Run 034 is therefore not signed off: it misses setup at slow by 0.055 ns
+in sign-off (0.073 ns with the fill), and the record run of release 1.2 is
+not made.
+
+A trial outside the build
+-------------------------
+
+A setup ECO pass from run 034's pin ECO result at 4 flow threads, with the
+loads taken down marked dont_touch while the resizer sizes up (so that it
+cannot grow them again, as it grew ``place45045`` back to ``sg13g2_buf_8``
+in pass 3), was running after the sign-off; its result is not part of this
+record.

@@ -15,55 +15,56 @@ macros.
 
 ## Targets and results
 
-The table gives release 1.2's results: run 031, `make signoff` at commit
-`fdb3290`, whose sign-off command ended in `SIGNOFF FAIL tdp_top (not signed
-off): 28 passed; failed: electrical, record` (below). Rows that run 031 did not
-measure again name their run.
+The table gives release 1.2's results. Layout rows are run 034's, `make
+signoff` at commit `1510ff7` on release 1.2's newest layout, whose sign-off
+command ended in `SIGNOFF FAIL tdp_top (not signed off): 28 passed; failed:
+slack, record` (below). Rows that run 034 did not measure again name their
+run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 (24,576 at one lane, 8,192 at three, `make lanes`) | `test=sustained`, run 003, 6fc0112; lane counts 8b18bee |
-| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 031, fdb3290 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors (21, 105, 108) are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 031, fdb3290 |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 031, fdb3290 |
-| logic cells | about 31,000 (ceiling 62,000) | 47,755 logic cells in sign-off's count (55,439 instances at the floorplan, after synthesis, scan and ties) | sign-off, run 031, fdb3290 |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 034, 1510ff7 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors (21, 105, 108) are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 034, 1510ff7 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 034, 1510ff7 |
+| logic cells | about 31,000 (ceiling 62,000) | 47,755 logic cells in sign-off's count (55,439 instances at the floorplan, after synthesis, scan and ties) | sign-off, run 034, 1510ff7 |
 | utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 031, fdb3290 |
 | outline (frozen, locked) | die at most 4,497,412 um2 | 1,479.84 x 3,039.12 um, 4,497,411 um2 | run 031, fdb3290 |
-| placed clk_core WNS, slow | no worse than -0.42 ns | -0.033 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 031, fdb3290 |
-| SRAM clock lead | 0.3 to 0.6 ns | met: 0.417 to 0.545 ns at slow, extracted; 0.135 to 0.243 ns at fast; `make clock-report` | run 031, fdb3290 |
-| global-route overflow | 0 | missed at global route: the route stage's last global route left 11 overflows; detailed routing ended clean, and sign-off's routing check passed | run 031, fdb3290 |
-| routed timing, both modes, slow and fast | not negative | met: func setup +0.014 ns at slow, +1.805 ns typical, +2.592 ns fast; hold +0.052 ns at fast; shift setup +14.654 ns at slow (`scan_en` to `scan_out[7]`), hold +0.052 ns | sign-off, run 031, fdb3290 |
-| SRAM pin limits (Liberty slew and capacitance) | met | **missed**: `u_pulse_buffer.u_bank_a0.u_macro/A_CLK` has 0.4889 ns of slew at typical (limit 0.476) and 0.4125 ns at fast (limit 0.38), in both modes; every other SRAM pin met | sign-off, run 031, fdb3290 |
-| netlist against RTL | proved | passed, compared with `scan_en` at 0 | sign-off, run 031, fdb3290 |
-| static IR drop | 2% per rail at 1.25 times the peak power | VDD 1.39%, VSS 1.21%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 031, fdb3290 |
-| static IR drop, derived form | 1.6% per rail at the measured peak power | VDD 1.11% (13.32 mV), VSS 0.97% (11.61 mV) at 124.8 mW, typical corner, in the peak window of window 2's burst (`runs/031-ir-map.txt`) | sign-off, run 031, fdb3290 |
-| current density at 1.25 x peak | 70% of the LEF limit | 50.5% worst, a Metal1 rail of VDD at (1121.7, 865.6) um (VSS 50.2%) (`make current-density`, in the peak window) | run 031, fdb3290 |
-| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 031, fdb3290 |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 031, fdb3290 |
-| four-state reset simulation | no control output unknown | passed, `cfg_bresp[0]` and `cfg_rresp[0]` at 0, `make reset-x` | run 031, fdb3290 |
-| routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 031, fdb3290 |
-| DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 031, fdb3290 |
-| density | the kit's 25% in every 800 um window | **missed** on Metal5: lowest windows 22.22% and 22.57% at the west edge ((0, 800) and (0, 1200) um); every other layer of the block's met it (Metal3 lowest at 25.20%) (`make density-windows`) | run 031, fdb3290 |
-| timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | **missed**: -0.072 ns with the fill on `VSS` (`make filled-timing` fails), from SRAM bank a0 into `u_pulse_buffer.data_a[252]`, behind the slow clock pin above; hold +0.037 ns at fast; setup -0.135 and -0.297 ns with 5% and 10% more wire capacitance | run 031, fdb3290 |
+| placed clk_core WNS, slow | no worse than -0.42 ns | -0.033 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 033 (stages of run 034), 9bf3f79 |
+| SRAM clock lead | 0.3 to 0.6 ns | met: 0.430 to 0.515 ns at slow, extracted; 0.191 to 0.245 ns at fast; `make clock-report` | run 034, 1510ff7 |
+| global-route overflow | 0 | missed at global route: the route stage's last global route left 6 overflows; detailed routing ended clean, and sign-off's routing check passed | run 033 (stages of run 034), 9bf3f79 |
+| routed timing, both modes, slow and fast | not negative | **missed**: func setup -0.055 ns at slow (5 of 13,727 endpoints, lane 0's `first` flag into `u_w_mul.re_save[21]`), +1.828 ns typical, +2.598 ns fast; hold +0.052 ns at fast; shift setup +14.571 ns at slow, hold +0.052 ns | sign-off, run 034, 1510ff7 |
+| SRAM pin limits (Liberty slew and capacitance) | met | met: sign-off's `electrical` group, 19 of 19 (bank a0's clock pin, run 031's miss, included) | sign-off, run 034, 1510ff7 |
+| netlist against RTL | proved | passed, compared with `scan_en` at 0 | sign-off, run 034, 1510ff7 |
+| static IR drop | 2% per rail at 1.25 times the peak power | worst rail 1.47%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 034, 1510ff7 |
+| static IR drop, derived form | 1.6% per rail at the measured peak power | worst rail 1.18% (14.15 mV) at 124.67 mW, typical corner, in the peak window of window 2's burst | sign-off, run 034, 1510ff7 |
+| current density at 1.25 x peak | 70% of the LEF limit | 52.6% worst, a Metal1 rail of VDD at (1121.7, 865.6) um (`make current-density`, in the peak window) | run 034, 1510ff7 |
+| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 034, 1510ff7 |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 034, 1510ff7 |
+| four-state reset simulation | no control output unknown | passed, `cfg_bresp[0]` and `cfg_rresp[0]` at 0, `make reset-x` | run 034, 1510ff7 |
+| routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 034, 1510ff7 |
+| DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 034, 1510ff7 |
+| density | the kit's 25% in every 800 um window | met on every metal layer: lowest windows Metal3 26.00%, Metal2 26.14%, Metal4 27.80%, Metal1 30.72%, Metal5 30.74% (`make density-windows`) | run 034, 1510ff7 |
+| timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | **missed**: -0.0732 ns with the fill on `VSS` (`make filled-timing` fails); hold +0.0393 ns at fast; setup -0.2521 and -0.4429 ns with 5% and 10% more wire capacitance | run 034, 1510ff7 |
 
 ## Release 1.2
 
 Release 1.2 mends two faults of the AXI4-Lite slave, times `scan_en` in shift
-mode, and takes the power window at the peak load. Run 031
-(`runs/031-release-1.2.rst`) laid it out from a clean clone. In `make
-signoff` at `fdb3290` the sign-off command ended in **SIGNOFF FAIL** (28
-passed; failed: electrical, record). `electrical`: the clock pin of SRAM bank
-a0 (`u_pulse_buffer.u_bank_a0.u_macro/A_CLK`) has 0.4889 ns of slew at typical
-and 0.4125 ns at fast, over the SRAM's limits of 0.476 and 0.38 ns, in both
-modes. `record`: seven figures differ from `runs/signoff.csv`, which release
-1.1's record run wrote (power 124.84 mW against 118.09 in the new window, the
-window's times, cell area, wire length, timed endpoints, exceptions); no record
-run of release 1.2 was made. Every other check passed, timing and DRC
-included (func setup +0.014 ns at slow, hold +0.052 ns at fast). `make filled-timing`
-failed as well: setup -0.072 ns at slow with the fill on `VSS`, on a path
-from the same SRAM. Two Metal5 density windows at the west edge are under
-the kit's 25% (22.22% and 22.57%). Release 1.2 is therefore not signed off;
-the table above gives its results.
+mode, and takes the power window at the peak load. Its newest layout is run
+034 (`runs/034-release-1.2-setup-eco.rst`): run 033's stages from synthesis
+to the pin ECO stage (`runs/033-release-1.2-layout.rst`, an empty build
+folder at `9bf3f79`), then the setup ECO and final stages at `587bd1a`. In
+`make signoff` at `1510ff7` the sign-off command ended in **SIGNOFF FAIL**
+(28 passed; failed: slack, record). `slack`: setup at slow in func is
+-0.055 ns (5 of 13,727 endpoints, on phasor loop and read address paths).
+`record`: seven figures differ from `runs/signoff.csv`, which release 1.1's
+record run wrote (power 124.67 mW against 118.09 in the new window, the
+window's times, cell area, wire length, timed endpoints, exceptions); no
+record run of release 1.2 was made. Every other check passed, `electrical`
+(run 031's miss at bank a0's clock pin), DRC, LVS and IR drop included.
+`make filled-timing` failed as well (-0.0732 ns at slow with the fill on
+`VSS`); every other own check passed, density in every window included.
+Release 1.2 is therefore not signed off; the table above gives its results.
 
 The pin ECO stage now reads each pass through DEF; it ran four passes and
 ended at -0.182 ns of setup at slow. A new setup ECO stage
@@ -102,50 +103,27 @@ ECO script or metal patch of an earlier layout is kept in the tree.
 
 Open in release 1.2:
 
-- The slew at bank a0's clock pin, above. Its clock tap
-  (`sram_clock_tap_3`, an `sg13g2_buf_16`) stood 1.83 mm (in x plus y) from
-  the pin, and its wire was routed over 2,676 um. The clock stage had hung
-  it there after the tap's lead swung between two tree buffers, at 1,010 and
-  1,150 um, for five rounds. The clock stage now takes only tree buffers
-  within 1,300 um of the pin, and where its rounds run out each SRAM keeps
-  the buffer whose measured lead came nearest the target (commit `b82f004`).
-  On run 031's placed database it then hung bank a0 at 1,010 um (lead
-  0.415 ns at placement).
-- Metal5 density in two windows at the west edge. On run 031's setup ECO
-  database, fill at Metal5's spacing of 2.0 um reached only 25.44% in the
-  worse window even with every shape that the timed fill took kept. The
-  final stage now measures each window before fill and keeps the timed
-  fill's shapes where a window would fall under 26%, and Metal5 fill comes to
-  1.0 um of other metal (commit `1c60bed`; plan, Fill): a fill of that
-  database then read 28.89% at least on Metal5 and 26.00% on Metal2 and
-  Metal3.
-- Setup with the fill. The timed fill now keeps clear of the 11 SRAM clock
-  nets too, which took bank a0's path from -0.072 to -0.002 ns with the fill
-  on `VSS` on a fill of run 031's setup ECO database, and the setup ECO
-  stage runs another pass while setup at slow is under 0.04 ns (commits
-  `0034ed1`, `d8498af`). The lane 0 path from `first` to
-  `u_term_mul.re_save[54]` read -0.001 ns there; the allowance is there to
-  cover it in the next layout.
-- These mends need a new layout from the clock stage on. Run 032 laid it
-  out to detailed routing and was stopped in the ECO stage when its machine
-  was shut down, which took its build folder with it. Run 033 laid the same
-  flow out from synthesis in an empty build folder
-  (`runs/033-release-1.2-layout.rst`); its setup ECO stage ended at
-  -0.142 ns at slow on the `CELL_COUNT` carry chain (`u_regs.cell_count[1]`
-  to `cell_count[31]`), whose `sg13g2_inv_16` inverters loaded each NAND of
-  the ripple chain to 0.27 ns of slew. The setup ECO stage now takes such
-  oversized inverters and buffers down (commit `587bd1a`), and run 034 reran
-  run 033 from that stage (`runs/034-release-1.2-setup-eco.rst`): the carry
-  is mended, but the stage's three passes ended at -0.107, -0.043 and
-  -0.055 ns at slow, each on another phasor loop or read address path
-  (lane 0's `first` flag into `u_w_mul.re_save[21]`, `fetch_base[0]` to
-  `read_data[18]`, lane 1's `w_state[26]` into `u_term_mul.im_save[15]`).
-  Setup at slow is therefore open in release 1.2's layout, and the stage
-  does not converge on these paths. `make signoff` on run 034's layout
-  failed sign-off's `slack` group on that miss (setup/func/slow -0.055 ns, 5
-  of 13,727 endpoints) and passed its `electrical` group, where run 031 had
-  missed the slew at bank a0's clock pin; its other checks were running at
-  this commit. The table above is still run 031's.
+- Setup at slow: -0.055 ns in sign-off, -0.0732 ns with the fill on `VSS`
+  (run 034). The setup ECO stage's three passes ended at -0.107, -0.043 and
+  -0.055 ns, each on another phasor loop or read address path (lane 0's
+  `first` flag into `u_w_mul.re_save[21]`, `fetch_base[0]` to
+  `read_data[18]`, lane 1's `w_state[26]` into `u_term_mul.im_save[15]`):
+  the stage does not converge on them. Two causes are seen in its logs: the
+  resizer's sizing up grew a buffer that the stage's step for oversized
+  loads had taken down (`place45045`, back to `sg13g2_buf_8` in pass 3), and
+  the resizer's estimates after its repair read up to 0.26 ns better than
+  the extraction after the reroute. Run 033's miss on the `CELL_COUNT` carry
+  (-0.142 ns, `sg13g2_inv_16` inverters loading each NAND of the ripple chain
+  to 0.27 ns of slew) is mended by that step (commit `587bd1a`).
+- Mended in run 034's layout and kept in the flow: the slew at bank a0's
+  clock pin (the clock stage takes only tree buffers within 1,300 um of an
+  SRAM's pin and keeps the nearest lead where its rounds run out, commit
+  `b82f004`), and Metal5 density at the west edge (the final stage keeps the
+  timed fill's shapes where a window would fall under 26%, and Metal5 fill
+  comes to 1.0 um of other metal, commit `1c60bed`; plan, Fill). The timed
+  fill keeps clear of the 11 SRAM clock nets, and the setup ECO stage runs
+  another pass while setup at slow is under its fill allowance of 0.04 ns
+  (commits `0034ed1`, `d8498af`).
 - The release and record runs of the sign-off command on release 1.2.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
