@@ -410,12 +410,12 @@ as a chip of its own, and ``make density-windows`` (every 800 um window at a
      - TM2.c, the chip's layer
 
 The window rule asks for 25% in every 800 um window, and in run 030 every
-window of the block's own layers passed inside the outline. In run 031
-(release 1.2, not signed off) two Metal5 windows at the west edge read
-22.22% and 22.57%, under the rule (``make density-windows``); every other
-layer met it, Metal3 lowest at 25.20%. The global figures are over
-the block alone; Metal2's 34.80% is under the kit's global 35%, which the
-chip judges over its whole area. The chip must still judge:
+window of the block's own layers passed inside the outline. In run 034
+(release 1.2, not signed off) every window of the block's metal layers met
+it (``make density-windows``): lowest Metal3 26.00%, Metal2 26.14%, Metal4
+27.80%, Metal1 30.72%, Metal5 30.74%, TopMetal1 39.24%. The global figures
+are over the block alone; Metal2's (34.80% in run 030, 34.42% in run 034) is
+under the kit's global 35%, which the chip judges over its whole area. The chip must still judge:
 
 - TopMetal2, which the block leaves empty (rule ``TM2.c``, 25% global), and
   its 800 um windows over the block.
@@ -446,7 +446,7 @@ without fill it gave sign-off's figures exactly.
 The fill keeps 2 um from the wires of the paths with less than 0.3 ns of
 setup slack at slow, and 1 um on the layers above and below, except where
 an 800 um window would fall under 26% on a layer (plan, Fill).
-On run 031:
+On run 034:
 
 .. list-table::
    :header-rows: 1
@@ -456,28 +456,26 @@ On run 031:
      - worst slack
      - path
    * - setup at slow, sign-off (no fill)
-     - +0.014 ns
-     - lane 0's pulse-0 flag into ``u_term_mul.re_save[54]``
+     - -0.055 ns (missed)
+     - lane 0's ``first`` flag into ``u_w_mul.re_save[21]``
    * - setup at slow, fill on ``VSS``
-     - -0.072 ns (missed)
-     - SRAM bank a0 into ``u_pulse_buffer.data_a[252]``, behind bank a0's
-       slow clock pin (README, Release 1.2)
+     - -0.0732 ns (missed)
+     - ``u_search_ctrl.fetch_base[0]`` into ``read_data[18]``
    * - setup at slow, fill on ``VSS``, wires +5%
-     - -0.135 ns
+     - -0.2521 ns
      -
    * - setup at slow, fill on ``VSS``, wires +10%
-     - -0.297 ns
+     - -0.4429 ns
      -
    * - hold at fast, sign-off
      - +0.052 ns
-     - bank a1's data register into ``A_DIN[10]``
+     - bank a1's data register ``data_q[9]`` into its SRAM
    * - hold at fast, fill on ``VSS``
-     - +0.037 ns
+     - +0.0393 ns
      -
 
-Setup at slow is lost with the fill on ``VSS`` in run 031, and in run 030
-it was lost at about 2% more capacitance on every wire. Floating fill takes
-less than this bound.
+Setup at slow is lost without the fill in run 034 (README, Release 1.2),
+and the fill takes 0.018 ns more. Floating fill takes less than this bound.
 
 Hold gains with the added capacitance. The block's setup margin against
 added capacitance, with the fill in, is the figure for the chip's own
@@ -600,12 +598,9 @@ Limits of the hand-off
   block meets except on TopMetal2, the chip's layer (Fill and density).
 - Sign-off's timing does not see the fill; the filled timing is the
   project's own, with the fill on ``VSS`` (Timing with the fill in).
-- Release 1.2's layout (run 031) is not signed off: SIGNOFF FAIL on the
-  slew at bank a0's clock pin (0.4889 ns at typical against 0.476, 0.4125 ns
-  at fast against 0.38) and on the record figures of release 1.1; setup
-  with the fill on ``VSS`` misses by 0.072 ns at slow, and two Metal5
-  density windows are under 25%. Its timing margins without fill are small: setup
-  +0.014 ns at slow and hold +0.052 ns at fast. Release 1.1 (run 030) is the
+- Release 1.2's layout (run 034) is not signed off: SIGNOFF FAIL on setup
+  at slow (-0.055 ns without fill, -0.0732 ns with the fill on ``VSS``) and
+  on the record figures of release 1.1. Hold is +0.052 ns at fast. Release 1.1 (run 030) is the
   last signed-off layout (SIGNOFF PASS, setup +0.070 ns at slow). Chip-level
   derates or clock arrival beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are
   not covered.

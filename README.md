@@ -9,9 +9,9 @@ peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 56,000 logic cells, 442 spare cells, 1.8 nF of decap and 11 SRAM
 macros.
 
-![tdp_top routed, run 031 (release 1.2)](runs/tdp_top_routed.png)
+![tdp_top routed, run 034 (release 1.2, not signed off)](runs/tdp_top_routed.png)
 
-![Cells, wires and fill of Metal1 to Metal3 and Activ, 40 um at the west end of the SRAM column's open band, run 031](runs/tdp_top_detail.png)
+![Cells, wires and fill of Metal1 to Metal3 and Activ, 40 um at the west end of the SRAM column's open band, run 034](runs/tdp_top_detail.png)
 
 ## Targets and results
 
