@@ -178,5 +178,9 @@ A trial outside the build
 A setup ECO pass from run 034's pin ECO result at 4 flow threads, with the
 loads taken down marked dont_touch while the resizer sizes up (so that it
 cannot grow them again, as it grew ``place45045`` back to ``sg13g2_buf_8``
-in pass 3), was running after the sign-off; its result is not part of this
-record.
+in pass 3), ran from 17:08 to 18:50 UTC alongside the sign-off. It ended
+at -0.090 ns at slow (3 endpoints, TNS -0.153 ns; hold +0.052 ns at fast),
+against -0.107 ns for run 034's pass 1 at 8 threads. Its worst paths are
+the same: ``fetch_base[0]`` to ``read_data[18]``, then lane 0's ``first``
+flag into ``u_w_mul.re_save[21]``. That step alone does not close setup. Its
+change is not in the flow.
