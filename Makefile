@@ -23,7 +23,7 @@ endef
 SETUP := flow/setup.tcl flow/checks.tcl
 CONSTRAINTS := flow/scan_free.sdc constraints/func.sdc constraints/shift.sdc constraints/tdp_top.sdc
 
-.PHONY: all synth scan floorplan pdn global-place place cts route detail eco pin-eco setup-eco final gds clock-report clock-report-selftest ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth scan floorplan pdn global-place place cts route detail eco pin-eco setup-eco skew-eco final gds clock-report clock-report-selftest ci-flow check-floorplan check-floorplan-selftest clean FORCE
 all: place $(BUILD)/1_synth_units.rpt
 
 synth: $(BUILD)/1_synth.odb $(BUILD)/1_synth_units.rpt
@@ -38,6 +38,7 @@ detail: $(BUILD)/9_route.odb
 eco: $(BUILD)/10_eco.odb
 pin-eco: $(BUILD)/11_pin_eco.odb
 setup-eco: $(BUILD)/12_setup_eco.odb
+skew-eco: $(BUILD)/13_skew_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -181,19 +182,37 @@ $(BUILD)/12_setup_eco.odb: $(BUILD)/12_setup_eco.sha $(BUILD)/11_pin_eco.spef
 	cp $(BUILD)/$${from}_session.slow.spef $(BUILD)/12_setup_eco_session.slow.spef && \
 	cp $(BUILD)/$$from.odb $(BUILD)/12_setup_eco.odb.new && mv $(BUILD)/12_setup_eco.odb.new $(BUILD)/12_setup_eco.odb
 
-$(BUILD)/final.sha: $(BUILD)/12_setup_eco.odb FORCE
+# Useful skew: flow/skew_eco.tcl reads the setup ECO's result from DEF and its slow-corner extraction, and
+# delays the clock of registers under the setup target whose own paths have time to spare. One pass; what it
+# leaves open (13_skew_eco.open) is printed.
+$(BUILD)/13_skew_eco.sha: $(BUILD)/12_setup_eco.odb FORCE
+	$(call stamp,$@,$< flow/skew_eco.tcl flow/write_def.tcl flow/eco_lib.tcl flow/sites_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
+
+$(BUILD)/13_skew_eco.odb: $(BUILD)/13_skew_eco.sha
+	rm -f $(BUILD)/13_skew_eco_1.open
+	DEF_STAGE=12_setup_eco $(OPENROAD) flow/write_def.tcl > $(BUILD)/12_setup_eco.def.log 2>&1 \
+	  || (tail -20 $(BUILD)/12_setup_eco.def.log; exit 1)
+	SKEW_ECO_FROM=12_setup_eco SKEW_ECO_SPEF=$(BUILD)/12_setup_eco_session.slow.spef SKEW_ECO_TO=13_skew_eco_1 \
+	  $(OPENROAD) flow/skew_eco.tcl > $(BUILD)/13_skew_eco_1.log 2>&1 || (tail -20 $(BUILD)/13_skew_eco_1.log; exit 1)
+	@test -f $(BUILD)/13_skew_eco_1.open || { echo "the useful skew ECO wrote no 13_skew_eco_1.open"; exit 1; }
+	@if test -s $(BUILD)/13_skew_eco_1.open; then echo "WARNING: the useful skew ECO ends with timing open:"; \
+	  cat $(BUILD)/13_skew_eco_1.open; fi
+	cp $(BUILD)/13_skew_eco_1_session.slow.spef $(BUILD)/13_skew_eco_session.slow.spef && \
+	cp $(BUILD)/13_skew_eco_1.odb $(BUILD)/13_skew_eco.odb.new && mv $(BUILD)/13_skew_eco.odb.new $(BUILD)/13_skew_eco.odb
+
+$(BUILD)/final.sha: $(BUILD)/13_skew_eco.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/fill.tcl flow/write_def.tcl flow/sites_lib.tcl flow/eco_lib.tcl scripts/stream_gds.py \
 	  scripts/window_density.py $(SETUP) $(CONSTRAINTS))
 
-# The final stage reads the setup ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF). That DEF is also
-# streamed and its windows measured before fill, for the fill's window floor (flow/fill.tcl).
+# The final stage reads the useful skew ECO's result from DEF (flow/final.tcl, DESIGN FROM DEF). That DEF is
+# also streamed and its windows measured before fill, for the fill's window floor (flow/fill.tcl).
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	DEF_STAGE=12_setup_eco $(OPENROAD) flow/write_def.tcl > $(BUILD)/12_setup_eco.def.log 2>&1 \
-	  || (tail -20 $(BUILD)/12_setup_eco.def.log; exit 1)
-	klayout -b -r scripts/stream_gds.py -rd build_dir=$(BUILD) -rd stage=12_setup_eco \
-	  > $(BUILD)/12_setup_eco.gds.log 2>&1 || (tail -20 $(BUILD)/12_setup_eco.gds.log; exit 1)
-	klayout -b -r scripts/window_density.py -rd gds=$(BUILD)/12_setup_eco.gds -rd threads=4 \
-	  > $(BUILD)/12_setup_eco.density.rpt 2>&1 || (tail -5 $(BUILD)/12_setup_eco.density.rpt; exit 1)
+	DEF_STAGE=13_skew_eco $(OPENROAD) flow/write_def.tcl > $(BUILD)/13_skew_eco.def.log 2>&1 \
+	  || (tail -20 $(BUILD)/13_skew_eco.def.log; exit 1)
+	klayout -b -r scripts/stream_gds.py -rd build_dir=$(BUILD) -rd stage=13_skew_eco \
+	  > $(BUILD)/13_skew_eco.gds.log 2>&1 || (tail -20 $(BUILD)/13_skew_eco.gds.log; exit 1)
+	klayout -b -r scripts/window_density.py -rd gds=$(BUILD)/13_skew_eco.gds -rd threads=4 \
+	  > $(BUILD)/13_skew_eco.density.rpt 2>&1 || (tail -5 $(BUILD)/13_skew_eco.density.rpt; exit 1)
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 
 $(BUILD)/final.gds.sha: $(BUILD)/final.odb FORCE

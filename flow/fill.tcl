@@ -64,14 +64,14 @@ density_fill -rules $build_dir/fill_rules.json
 # Fill next to the wires of the paths with least setup margin costs the block its margin: with fill on VSS,
 # run 028's worst path lost 0.078 ns. Fill is therefore taken away again within 2 um of every wire of a net
 # on a setup path with less than 0.3 ns of slack at slow, and within 1 um of it on the layers above and
-# below. The slack is read on the setup ECO stage's extraction at sign-off's slow corner, since the final
+# below. The slack is read on the useful skew ECO stage's extraction at sign-off's slow corner, since the final
 # database cannot be extracted before it is saved.
 set timed_distance 2.0
 set timed_distance_across 1.0
 set timed_slack 0.3
-set timed_spef $build_dir/12_setup_eco_session.slow.spef
+set timed_spef $build_dir/13_skew_eco_session.slow.spef
 if {![file exists $timed_spef]} {
-  error "timed fill: no setup ECO extraction in $build_dir"
+  error "timed fill: no useful skew ECO extraction in $build_dir"
 }
 read_spef -corner slow $timed_spef
 puts "timed fill: slack from [file tail $timed_spef]"
@@ -179,7 +179,7 @@ puts "timed fill: [dict size $critical] nets under $timed_slack ns of slack or S
 # WINDOW FLOOR
 # The kit asks for 25% of every layer in every 800 um window. In run 031 the timed fill took 74,585 shapes
 # away around 1,803 nets and left two Metal5 windows at the west edge at 22.22% and 22.57%. So the drawn
-# density of each window is read before fill: the setup ECO stage's DEF is streamed with the SRAMs' and
+# density of each window is read before fill: the useful skew ECO stage's DEF is streamed with the SRAMs' and
 # cells' own layout and measured in the density check's windows, to within 20 um of their edges (Makefile,
 # scripts/window_density.py). The final stage adds no metal but fill above Metal1, and on Metal1 only the
 # rails of filler cells, which the measure leaves out. Each window's fill is then added to its drawn
@@ -187,7 +187,7 @@ puts "timed fill: [dict size $critical] nets under $timed_slack ns of slack or S
 # timed fill would take away in that window are kept, those of the nets with most slack first, until it
 # reaches 26%.
 set floor_target 0.26
-set floor_report $build_dir/12_setup_eco.density.rpt
+set floor_report $build_dir/13_skew_eco.density.rpt
 if {![file exists $floor_report]} {
   error "window floor: no $floor_report"
 }

@@ -7,11 +7,11 @@ set ::clock_tree_built 1
 # The ECO sessions, which remove and add cells while routing incrementally, leave odb's instance name
 # table so that a lookup of a new name can loop for good: in run 027 the fill stopped after 58,113 cells
 # on the pin ECO's database, in dbHashTable::hasMember, and fill inside the ECO round stopped the router
-# (DRT-0106, a pin of a new fill cell not found). The design is therefore read from the setup ECO stage's
+# (DRT-0106, a pin of a new fill cell not found). The design is therefore read from the useful skew ECO stage's
 # DEF (Makefile), which builds the tables anew; the same fill then took 4 s. DEF carries neither
 # dont_touch nor the supply connection rules, so the spare gates and ties get dont_touch again and the
 # rules of the power grid stage are set again.
-read_def $build_dir/12_setup_eco.def
+read_def $build_dir/13_skew_eco.def
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
