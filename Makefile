@@ -184,7 +184,7 @@ $(BUILD)/12_setup_eco.odb: $(BUILD)/12_setup_eco.sha $(BUILD)/11_pin_eco.spef
 
 # Useful skew: flow/skew_eco.tcl reads the setup ECO's result from DEF and its slow-corner extraction, and
 # delays the clock of registers under the setup target whose own paths have time to spare. One pass; what it
-# leaves open (13_skew_eco.open) is printed.
+# leaves open (13_skew_eco_1.open) is printed.
 $(BUILD)/13_skew_eco.sha: $(BUILD)/12_setup_eco.odb FORCE
 	$(call stamp,$@,$< flow/skew_eco.tcl flow/write_def.tcl flow/eco_lib.tcl flow/sites_lib.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS))
 

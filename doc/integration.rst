@@ -499,25 +499,29 @@ clock tree to the block's insertion delay.
      - fast, mean (min to max), ns
      - count
    * - ``clk_core`` registers
-     - 3.137 (2.909 to 3.676)
-     - 1.450 (1.327 to 1.823)
+     - 3.066 (2.855 to 3.566)
+     - 1.413 (1.296 to 1.789)
      - 6,062
    * - ``clk_core`` SRAM clock pins
-     - 2.681 (2.592 to 2.720)
-     - 1.234 (1.207 to 1.315)
+     - 2.588 (2.551 to 2.636)
+     - 1.186 (1.168 to 1.222)
      - 11
    * - ``clk_cfg`` registers
-     - 3.183 (3.145 to 3.245)
-     - 1.510 (1.481 to 1.566)
+     - 3.103 (3.091 to 3.115)
+     - 1.471 (1.457 to 1.481)
      - 156
 
-The figures are from ``make clock-report`` on run 031's extracted
-parasitics: the SRAM clock pins lead the mean register arrival by 0.417 to
-0.545 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.135 to
-0.243 ns at fast. The ``clk_core`` registers include the 34 spare flops.
+The figures are from ``make clock-report`` on run 035's extracted
+parasitics: the SRAM clock pins lead the mean register arrival by 0.430 to
+0.516 ns at slow (the plan's window is 0.3 to 0.6 ns) and by 0.191 to
+0.245 ns at fast. The ``clk_core`` registers include the 34 spare flops.
 The flops of each lane's phasor loop hang behind 4 (lane 0) or 1 (lane 1)
 extra ``sg13g2_buf_8`` at their clock gate, set by the clock stage to
-balance the loop's paths in and out.
+balance the loop's paths in and out. Ten registers, nine of the lanes'
+multipliers and accumulators and ``read_data[18]``, hang behind one or two more
+``sg13g2_buf_1`` at their own clock pins (``skew_eco_buffer_*``), which
+the useful skew ECO stage adds for setup (plan, Clocks, resets and modes);
+none of them is on a port path.
 
 Resets and test
 ---------------

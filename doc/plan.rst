@@ -228,6 +228,19 @@ each loop's gate until the worst path in and the worst path out differ by
 less than 0.15 ns, then repairs setup again (run 030: 3 buffers in lane 0, 1
 in lane 1).
 
+The last setup paths are chains of a dozen ``sg13g2_xor2_1`` in the lanes'
+multipliers, where the kit has no larger size: the setup ECO stage's sizing
+and pin swaps trade one branch of such a tree against another, and its passes
+did not converge (run 034). The registers at their ends start paths with
+2.4 ns or more to spare. The useful skew ECO stage (``flow/skew_eco.tcl``)
+therefore delays the clock of each register under 0.10 ns of setup at slow
+by one to three ``sg13g2_buf_1`` at its clock pin, one a round, while the
+register keeps 0.05 ns of hold at both corners, 0.3 ns of setup on the
+paths that it starts, and 0.15 ns of slew at its clock pin. Registers on
+port paths are left alone, since sign-off holds them to the mean clock
+arrival. In run 035 it delayed 10 registers with 15 buffers and took setup
+at slow from -0.055 to +0.103 ns; hold at fast went from +0.052 to +0.042 ns.
+
 The divider lies outside the block, so the SDC declares ``clk_cfg`` on its
 port as a clock of its own at exactly twice the ``clk_core`` period, with its
 first edge on a ``clk_core`` edge. Sign-off does not accept a source latency

@@ -1,0 +1,138 @@
+Run 035: release 1.2 with the useful skew ECO stage
+===================================================
+
+Run 035 adds the useful skew ECO stage (``flow/skew_eco.tcl``, commit
+``03e6306``) after the setup ECO stage and reruns release 1.2's layout from
+it, with ``make build/tdp_top/final.gds`` at 8 flow threads in the clone of
+runs 033 and 034, from 20:42 UTC. No file that the stages up to the setup
+ECO stage read changed after run 034 (their stamps hash the same content), so
+those databases are run 034's.
+
+Why the setup ECO stage did not converge
+----------------------------------------
+
+Run 034's setup ECO passes ended at -0.107, -0.043 and -0.055 ns at slow,
+each on another path. Its pass databases were timed again outside the build,
+each with its own extraction at sign-off's capacitance scale (a session that
+reads them and reports the worst path of each endpoint under 0.15 ns):
+
+- From pass 2 to pass 3, lane 0's path from ``first`` to
+  ``u_w_mul.re_save[21]`` went from +0.033 to -0.055 ns. On pass 3 its worst
+  path runs through the other branch of the multiplier's ``sg13g2_xor2_1``
+  tree (``_158265_``). The resizer's pin swaps had put that branch on the
+  slower inputs of six of those gates (``_158272_``, ``_158421_``,
+  ``_158453_``, ``_158650_``, ``_158652_`` and ``_158153_``, 0.010 to
+  0.025 ns each, 0.10 ns in all), in favour of a path through their other
+  inputs. Its three size-ups on the path (``rebuffer54104``, ``_120808_``,
+  ``place45863``) moved the arrival at ``_120809_`` by +0.003 ns.
+- The kit has one size of ``xor2``, and these paths are chains of a dozen of
+  them, so sizing and pin swaps only trade one branch against another.
+- The thirteen endpoints under 0.12 ns at slow on pass 3 were all
+  registers of the lanes' multipliers and ``read_data[18]``. The paths that
+  they start had 2.36 to 5.91 ns of setup slack, and their hold slack at fast
+  was 0.137 ns or more. None of them is on a port path.
+
+Useful skew ECO stage
+---------------------
+
+The stage delays the clock of each register under 0.10 ns of setup at slow
+by ``sg13g2_buf_1`` at its clock pin, one buffer a round, while the
+register's hold and the paths that it starts keep their floors
+(doc/plan.rst, Clocks, resets and modes). In a trial on pass 3's database
+(outside the build), one buffer gave 0.080 to 0.084 ns of setup and cost
+0.040 ns of hold at fast; a register on the same leaf net moved by 0.001 ns.
+
+It ran from 20:42 to 20:58 UTC. It delayed 10 registers with 15 buffers (2
+each on ``re_save[21]``, ``read_data[18]``, lane 1's ``u_term_mul.im_save[15]``
+and ``[49]`` and ``u_c_mul.im_save[46]``, 1 each on five more). The
+legalization moved the buffers by up to 45.2 um from where they were made,
+at their registers' clock pins; in the stage's DEF the last buffer of each
+register stands 15 to 35 um from it (cell origin to origin, Manhattan). 23
+nets were rerouted, and no antenna diode was needed. Its report on its own extraction with sign-off's
+scale, before and after:
+
+.. code-block:: text
+
+   before (run 034's setup ECO result)
+   clock    corner check     wns_ns      tns_ns  endpoints
+   clk_core slow   setup     -0.055      -0.147          5
+   clk_core fast   hold       0.052       0.000          0
+   clk_core slow   hold       0.184       0.000          0
+   clk_cfg  slow   setup      1.136       0.000          0
+   clk_cfg  fast   hold       0.164       0.000          0
+   clk_cfg  slow   hold       0.945       0.000          0
+
+   after
+   clk_core slow   setup      0.103       0.000          0
+   clk_core fast   hold       0.042       0.000          0
+   clk_core slow   hold       0.144       0.000          0
+   clk_cfg  slow   setup      1.136       0.000          0
+   clk_cfg  fast   hold       0.164       0.000          0
+   clk_cfg  slow   hold       0.945       0.000          0
+
+Each delayed register's setup at its D pin, as timed in the stage before the
+reroute and on the extraction after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - buffers
+     - setup before, in the stage, extracted (ns)
+     - hold at fast, extracted (ns)
+   * - ``g_lane[0].u_lane.u_phasor_gen.u_w_mul.re_save[21]``
+     - 2
+     - -0.0552, +0.1073, +0.1614
+     - +0.0760
+   * - ``read_data[18]``
+     - 2
+     - -0.0452, +0.1189, +0.2383
+     - +0.0422
+   * - ``g_lane[1].u_lane.u_term_mul.im_save[15]``
+     - 2
+     - -0.0451, +0.1165, +0.1294
+     - +0.0914
+   * - ``g_lane[1].u_lane.u_phasor_gen.u_c_mul.im_save[46]``
+     - 2
+     - -0.0008, +0.1636, +0.1760
+     - +0.0928
+   * - ``g_lane[1].u_lane.u_term_mul.im_save[49]``
+     - 2
+     - -0.0006, +0.1617, +0.1769
+     - +0.0590
+   * - ``g_lane[0].u_lane.u_term_mul.im_save[14]``
+     - 1
+     - +0.0408, +0.1243, +0.1330
+     - +0.1353
+   * - ``g_lane[1].u_lane.u_phasor_gen.u_c_mul.im_save[12]``
+     - 1
+     - +0.0666, +0.1479, +0.1533
+     - +0.0970
+   * - ``g_lane[0].u_lane.u_phasor_gen.u_w_mul.re_save[51]``
+     - 1
+     - +0.0761, +0.1579, +0.2062
+     - +0.1142
+   * - ``g_lane[0].u_lane.acc[190]``
+     - 1
+     - +0.0798, +0.1613, +0.1849
+     - +0.1281
+   * - ``g_lane[1].u_lane.u_term_mul.im_save[16]``
+     - 1
+     - +0.0950, +0.1789, +0.1833
+     - +0.1169
+
+Every extracted setup figure is at or above the stage's own timing, which
+timed the buffers at the clock pins with no wire: the clock pin nets as
+routed are 15 to 35 um long, with 0.038 to 0.083 ns of slew at slow (0.036
+ns in the stage), and add delay. ``read_data[18]``'s hold at fast, +0.042 ns, is now the block's
+worst hold, under the stage's floor of 0.05 ns, which only the stage's own
+timing is held to.
+
+Final stage
+-----------
+
+The final stage and the GDS ran from 20:58 to 21:09 UTC. Its report, on its
+own extraction read at both corners without sign-off's capacitance scale
+(flow/final.tcl, EXTRACTED TIMING), gives setup +0.250 ns at slow and hold
++0.038 ns at fast; that setup figure is not sign-off's (run 034's record
+explains the scale).
