@@ -12,5 +12,5 @@ tdp_top,period_ns,8.333
 tdp_top,power_mw,124.709
 tdp_top,setup_slack_ns,0.103045
 tdp_top,synth_cells,47755
-tdp_top,timed_endpoints,26446
+tdp_top,timed_endpoints,33973
 tdp_top,wire_length_um,5.1642e+06
