@@ -309,6 +309,15 @@ Overflow is from the global-route estimate. DRC is not counted before routing.
      - 11
      - 0
      - 4.26
+   * - 035
+     - release 1.2 layout: run 034's setup ECO result, then the useful skew ECO and final stages; ``make signoff``
+     - 03e6306
+     - +0.103 (sign-off)
+     - 0
+     - +0.042
+     - 6 (run 033's global route)
+     - 0
+     - 4.26
 
 Records: run 001 (first synthesis and the choice of ``LANES``), run 002
 (placement at 8.333 ns), run 003 (bench and mutants), run 004 (congestion over
@@ -343,4 +352,4 @@ cause of run 027's 9 ps), run 029 (trials on run 028: four copies of the pulse-0
 clock delayed, the fill's shapes and spacings, and whether sign-off's extraction reads fill), run 030
 (release 1.1: fill, the loops' clock, filled timing and antenna figures in the abstract), run 031
 (release 1.2's layout: ``scan_en`` timed in shift, its tree rebuilt in the ECO stage, the pin ECO stage read
-through DEF, the setup ECO stage; SIGNOFF FAIL on the slew at SRAM bank a0's clock pin), run 032 (release 1.2 laid out again from the clock stage with the SRAM tap reach, the fill's window floor, the fill allowance of the setup ECO stage and SRAM clock nets clear of fill; stopped in the ECO stage when its machine was shut down), run 033 (the same flow from synthesis in an empty build folder; its figures to detailed routing equal run 032's; setup ECO ended at -0.142 ns on the ``CELL_COUNT`` carry), run 034 (run 033 from the setup ECO stage with oversized loads taken down; its passes ended at -0.107, -0.043 and -0.055 ns at slow).
+through DEF, the setup ECO stage; SIGNOFF FAIL on the slew at SRAM bank a0's clock pin), run 032 (release 1.2 laid out again from the clock stage with the SRAM tap reach, the fill's window floor, the fill allowance of the setup ECO stage and SRAM clock nets clear of fill; stopped in the ECO stage when its machine was shut down), run 033 (the same flow from synthesis in an empty build folder; its figures to detailed routing equal run 032's; setup ECO ended at -0.142 ns on the ``CELL_COUNT`` carry), run 034 (run 033 from the setup ECO stage with oversized loads taken down; its passes ended at -0.107, -0.043 and -0.055 ns at slow), run 035 (the useful skew ECO stage on run 034's setup ECO result: 10 registers delayed by 15 buffers at their clock pins, setup at slow +0.103 ns in sign-off).

@@ -207,7 +207,7 @@ Icarus Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lanes` | every bench run at one and three lanes, each count built in a folder of its own (`LANES_BUILD`), with the sustained run's cell time |
 | `make lanes-selftest` | reads the RTL in Yosys and Verilator at `LANES` 0 to 4, and fails unless 1 to 3 are taken and 0 and 4 are refused by the range check |
 | `make place` | synthesis, scan, floorplan, power grid, global and detailed placement |
-| `make final gds` | clock trees, global and detailed route, fill cells, the ECO stage, the pin ECO stage, the setup ECO stage, final database with its metal fill, and GDS with its Activ fill |
+| `make final gds` | clock trees, global and detailed route, fill cells, the ECO stage, the pin ECO stage, the setup ECO stage, the useful skew ECO stage, final database with its metal fill, and GDS with its Activ fill |
 | `make signoff` | everything above, then `signoff run signoff/tdp_top.toml` beside the project's own checks, and current density on its IR result |
 | `make views` | hand-off views after `make signoff`: GDS, routed database, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC per mode, and the IR drop map and current density at 1.25 times the peak load |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, utilization at the start of placement included, and counts the spare cells |
