@@ -9,67 +9,72 @@ peak-to-mean test. The block is `tdp_top`, flat, in IHP SG13G2 at 120 MHz, with
 two lanes, about 56,000 logic cells, 442 spare cells, 1.8 nF of decap and 11 SRAM
 macros.
 
-![tdp_top routed, run 034 (release 1.2, not signed off)](runs/tdp_top_routed.png)
+![tdp_top routed, run 035 (release 1.2)](runs/tdp_top_routed.png)
 
-![Cells, wires and fill of Metal1 to Metal3 and Activ, 40 um at the west end of the SRAM column's open band, run 034](runs/tdp_top_detail.png)
+![Cells, wires and fill of Metal1 to Metal3 and Activ, 40 um at the west end of the SRAM column's open band, run 035](runs/tdp_top_detail.png)
 
 ## Targets and results
 
-The table gives release 1.2's results. Layout rows are run 034's, `make
-signoff` at commit `1510ff7` on release 1.2's newest layout, whose sign-off
-command ended in `SIGNOFF FAIL tdp_top (not signed off): 28 passed; failed:
-slack, record` (below). Rows that run 034 did not measure again name their
-run.
+The table gives release 1.2's results. Layout rows are run 035's, `make
+signoff` at commit `03e6306` on release 1.2's layout, whose sign-off command
+ended in `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with every own check passed (below). Rows that run 035 did
+not measure again name their run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cell time at 24 rates | at most 12,288 cycles | 12,288 (24,576 at one lane, 8,192 at three, `make lanes`) | `test=sustained`, run 003, 6fc0112; lane counts 8b18bee |
-| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 034, 1510ff7 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors (21, 105, 108) are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 034, 1510ff7 |
-| line and branch coverage | 90% each | 100%, 100% | sign-off, run 034, 1510ff7 |
-| logic cells | about 31,000 (ceiling 62,000) | 47,755 logic cells in sign-off's count (55,439 instances at the floorplan, after synthesis, scan and ties) | sign-off, run 034, 1510ff7 |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items on the RTL; every run on both netlists (gatesim, 24 of 24) | sign-off, run 035, 03e6306 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 control; the survivors (21, 105, 108) are explained in `tb/tdp_tb.sv`, and `make lanes` catches survivor 107 at three lanes | sign-off, run 035, 03e6306 |
+| line and branch coverage | 90% each | 100%, 100% | sign-off, run 035, 03e6306 |
+| logic cells | about 31,000 (ceiling 62,000) | 47,753 logic cells in sign-off's count (55,439 instances at the floorplan, after synthesis, scan and ties) | sign-off, run 035, 03e6306 |
 | utilization at start of placement | 53% | 52.86% (`make check-floorplan`) | run 031, fdb3290 |
 | outline (frozen, locked) | die at most 4,497,412 um2 | 1,479.84 x 3,039.12 um, 4,497,411 um2 | run 031, fdb3290 |
-| placed clk_core WNS, slow | no worse than -0.42 ns | -0.033 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 033 (stages of run 034), 9bf3f79 |
-| SRAM clock lead | 0.3 to 0.6 ns | met: 0.430 to 0.515 ns at slow, extracted; 0.191 to 0.245 ns at fast; `make clock-report` | run 034, 1510ff7 |
-| global-route overflow | 0 | missed at global route: the route stage's last global route left 6 overflows; detailed routing ended clean, and sign-off's routing check passed | run 033 (stages of run 034), 9bf3f79 |
-| routed timing, both modes, slow and fast | not negative | **missed**: func setup -0.055 ns at slow (5 of 13,727 endpoints, lane 0's `first` flag into `u_w_mul.re_save[21]`), +1.828 ns typical, +2.598 ns fast; hold +0.052 ns at fast; shift setup +14.571 ns at slow, hold +0.052 ns | sign-off, run 034, 1510ff7 |
-| SRAM pin limits (Liberty slew and capacitance) | met | met: sign-off's `electrical` group, 19 of 19 (bank a0's clock pin, run 031's miss, included) | sign-off, run 034, 1510ff7 |
-| netlist against RTL | proved | passed, compared with `scan_en` at 0 | sign-off, run 034, 1510ff7 |
-| static IR drop | 2% per rail at 1.25 times the peak power | worst rail 1.47%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 034, 1510ff7 |
-| static IR drop, derived form | 1.6% per rail at the measured peak power | worst rail 1.18% (14.15 mV) at 124.67 mW, typical corner, in the peak window of window 2's burst | sign-off, run 034, 1510ff7 |
-| current density at 1.25 x peak | 70% of the LEF limit | 52.6% worst, a Metal1 rail of VDD at (1121.7, 865.6) um (`make current-density`, in the peak window) | run 034, 1510ff7 |
-| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 034, 1510ff7 |
-| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 034, 1510ff7 |
-| four-state reset simulation | no control output unknown | passed, `cfg_bresp[0]` and `cfg_rresp[0]` at 0, `make reset-x` | run 034, 1510ff7 |
-| routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 034, 1510ff7 |
-| DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 034, 1510ff7 |
-| density | the kit's 25% in every 800 um window | met on every metal layer: lowest windows Metal3 26.00%, Metal2 26.14%, Metal4 27.80%, Metal1 30.72%, Metal5 30.74% (`make density-windows`) | run 034, 1510ff7 |
-| timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | **missed**: -0.0732 ns with the fill on `VSS` (`make filled-timing` fails); hold +0.0393 ns at fast; setup -0.2521 and -0.4429 ns with 5% and 10% more wire capacitance | run 034, 1510ff7 |
+| placed clk_core WNS, slow | no worse than -0.42 ns | -0.033 ns after detailed placement, on wire estimates 1.3 times the Steiner length | run 033 (stages of run 035), 9bf3f79 |
+| SRAM clock lead | 0.3 to 0.6 ns | met: 0.430 to 0.516 ns at slow, extracted; 0.191 to 0.245 ns at fast; `make clock-report` | run 035, 03e6306 |
+| global-route overflow | 0 | missed at global route: the route stage's last global route left 6 overflows; detailed routing ended clean, and sign-off's routing check passed | run 033 (stages of run 035), 9bf3f79 |
+| routed timing, both modes, slow and fast | not negative | met: func setup +0.103 ns at slow (lane 0's `first` flag into `u_w_mul.re_save[20]`), +1.825 ns typical, +2.598 ns fast; hold +0.042 ns at fast (`read_data[20]` into `read_data[18]` along the scan chain); shift setup +14.571 ns at slow, hold +0.042 ns | sign-off, run 035, 03e6306 |
+| SRAM pin limits (Liberty slew and capacitance) | met | met: sign-off's `electrical` group, 19 of 19 | sign-off, run 035, 03e6306 |
+| netlist against RTL | proved | passed, compared with `scan_en` at 0; 12 of 21,863 compare points rest on random cycles | sign-off, run 035, 03e6306 |
+| static IR drop | 2% per rail at 1.25 times the peak power | worst rail 1.47%: 1.25 times the drop measured at the peak power, since drop scales with current | sign-off, run 035, 03e6306 |
+| static IR drop, derived form | 1.6% per rail at the measured peak power | worst rail 1.18% (14.15 mV) at 124.71 mW, typical corner, in the peak window of window 2's burst | sign-off, run 035, 03e6306 |
+| current density at 1.25 x peak | 70% of the LEF limit | 52.6% worst, a Metal1 rail of VDD at (1121.7, 865.6) um (`make current-density`, in the peak window) | run 035, 03e6306 |
+| antennas | none | none in sign-off; the strict reading of the kit's deck (`make antenna-strict`): no gate over any rule | sign-off and own check, run 035, 03e6306 |
+| scan chains | every flop on a chain, flushed | passed, all 8 chains; the 34 spare flops are counted on no chain, `make scan-flush` | run 035, 03e6306 |
+| four-state reset simulation | no control output unknown | passed, `cfg_bresp[0]` and `cfg_rresp[0]` at 0, `make reset-x` | run 035, 03e6306 |
+| routing, LVS | clean | clean, with the fill (the routing trace reads the fill shapes) | sign-off, run 035, 03e6306 |
+| DRC | clean | clean with the fill (the kit's deck; density rules not run by sign-off) | sign-off, run 035, 03e6306 |
+| density | the kit's 25% in every 800 um window | met on every metal layer: lowest windows Metal3 26.00%, Metal2 26.14%, Metal4 27.82%, Metal1 30.72%, Metal5 30.74% (`make density-windows`) | run 035, 03e6306 |
+| timing with the fill | setup at slow no worse than release 1.0's +0.063 ns | **missed**: +0.0368 ns with the fill on `VSS` (`make filled-timing` passes, as it holds the block to 0), lane 1's `first` flag into `u_c_mul.re_save[57]`; hold +0.0393 ns at fast; setup -0.0924 and -0.2276 ns with 5% and 10% more wire capacitance | run 035, 03e6306 |
 
 ## Release 1.2
 
 Release 1.2 mends two faults of the AXI4-Lite slave, times `scan_en` in shift
-mode, and takes the power window at the peak load. Its newest layout is run
-034 (`runs/034-release-1.2-setup-eco.rst`): run 033's stages from synthesis
-to the pin ECO stage (`runs/033-release-1.2-layout.rst`, an empty build
-folder at `9bf3f79`), then the setup ECO and final stages at `587bd1a`. In
-`make signoff` at `1510ff7` the sign-off command ended in **SIGNOFF FAIL**
-(28 passed; failed: slack, record). `slack`: setup at slow in func is
--0.055 ns (5 of 13,727 endpoints, on phasor loop and read address paths).
-`record`: seven figures differ from `runs/signoff.csv`, which release 1.1's
-record run wrote (power 124.67 mW against 118.09 in the new window, the
-window's times, cell area, wire length, timed endpoints, exceptions); no
-record run of release 1.2 was made. Every other check passed, `electrical`
-(run 031's miss at bank a0's clock pin), DRC, LVS and IR drop included.
-`make filled-timing` failed as well (-0.0732 ns at slow with the fill on
-`VSS`); every other own check passed, density in every window included.
-Release 1.2 is therefore not signed off; the table above gives its results.
+mode, and takes the power window at the peak load. Its layout is run 035
+(`runs/035-release-1.2-useful-skew.rst`): run 033's stages from synthesis to
+the pin ECO stage (`runs/033-release-1.2-layout.rst`, an empty build folder at
+`9bf3f79`), run 034's setup ECO stage (`587bd1a`,
+`runs/034-release-1.2-setup-eco.rst`), then the useful skew ECO and final
+stages at `03e6306`. The stages before it hash the same inputs at `03e6306`,
+so their databases are what a clean build of that commit makes at 8 flow
+threads. `make signoff` in a clean clone at `03e6306` ended with every own
+check passed and the sign-off command's **SIGNOFF PASS** (30 passed; not
+applicable: frozen, rebuilt, levels, faults). While it ran, record runs of
+the sign-off command on the same layout (`--record --only`) rewrote
+`runs/signoff.csv` in that clone, before its record check read the file;
+commits `b6e22ad` and `2a0eec2` hold the file as they wrote it.
 
-The pin ECO stage now reads each pass through DEF; it ran four passes and
-ended at -0.182 ns of setup at slow. A new setup ECO stage
-(`flow/setup_eco.tcl`) buffers drivers over 0.6 ns of slew on setup paths and
-sizes in up to three passes; it ended in its second pass at +0.014 ns.
+After the detailed route come the ECO, pin ECO, setup ECO and useful skew
+ECO stages. The setup ECO stage (`flow/setup_eco.tcl`)
+buffers drivers over 0.6 ns of slew on setup paths, takes down oversized
+loads and sizes, in up to three passes. Its passes do not converge on the
+last paths, chains of a dozen `sg13g2_xor2_1` in the lanes' multipliers,
+where its pin swaps and size-ups trade one branch against another (run 034
+ended at -0.055 ns). The useful skew ECO stage (`flow/skew_eco.tcl`) then
+delays the clock of each register under 0.10 ns of setup at slow by
+`sg13g2_buf_1` at its clock pin, where the paths that it starts and its
+hold have time to spare (plan, Clocks, resets and modes). In run 035 it
+delayed 10 registers with 15 buffers and took setup at slow to +0.103 ns.
 
 Mended in release 1.2, in the sources and the flow:
 
@@ -103,28 +108,27 @@ ECO script or metal patch of an earlier layout is kept in the tree.
 
 Open in release 1.2:
 
-- Setup at slow: -0.055 ns in sign-off, -0.0732 ns with the fill on `VSS`
-  (run 034). The setup ECO stage's three passes ended at -0.107, -0.043 and
-  -0.055 ns, each on another phasor loop or read address path (lane 0's
-  `first` flag into `u_w_mul.re_save[21]`, `fetch_base[0]` to
-  `read_data[18]`, lane 1's `w_state[26]` into `u_term_mul.im_save[15]`):
-  the stage does not converge on them. Two causes are seen in its logs: the
-  resizer's sizing up grew a buffer that the stage's step for oversized
-  loads had taken down (`place45045`, back to `sg13g2_buf_8` in pass 3), and
-  the resizer's estimates after its repair read up to 0.26 ns better than
-  the extraction after the reroute. Run 033's miss on the `CELL_COUNT` carry
-  (-0.142 ns, `sg13g2_inv_16` inverters loading each NAND of the ripple chain
-  to 0.27 ns of slew) is mended by that step (commit `587bd1a`).
-- Mended in run 034's layout and kept in the flow: the slew at bank a0's
-  clock pin (the clock stage takes only tree buffers within 1,300 um of an
-  SRAM's pin and keeps the nearest lead where its rounds run out, commit
-  `b82f004`), and Metal5 density at the west edge (the final stage keeps the
-  timed fill's shapes where a window would fall under 26%, and Metal5 fill
-  comes to 1.0 um of other metal, commit `1c60bed`; plan, Fill). The timed
-  fill keeps clear of the 11 SRAM clock nets, and the setup ECO stage runs
-  another pass while setup at slow is under its fill allowance of 0.04 ns
-  (commits `0034ed1`, `d8498af`).
-- The release and record runs of the sign-off command on release 1.2.
+- The release run of the sign-off command and the hand-off views of run
+  035 (below, when made).
+- Setup with the fill is +0.0368 ns at slow with every fill shape on `VSS`
+  (lane 1's `first` flag into `u_c_mul.re_save[57]`, +0.118 ns without
+  fill), under release 1.0's +0.063 ns. The fill took 0.08 ns from that
+  path, twice the setup ECO stage's fill allowance of 0.04 ns, though the
+  timed fill keeps 2 um from its wires.
+- The useful skew took hold at fast from +0.052 to +0.042 ns. The worst hold
+  path is now the scan chain's `read_data[20]` into `read_data[18]`, a
+  register that the stage delayed by two buffers. The stage holds each
+  register to 0.05 ns of hold on its own timing before the reroute, where
+  `read_data[18]` read +0.081 ns. After the reroute the last of its two
+  buffers stands 25 um from it and the first 36 um from that one (cell
+  origins), and the longer clock nets gave it more delay than the stage
+  had timed. Its comment expects a clock pin net a few
+  microns long.
+- The setup ECO stage does not converge by itself, and its three passes
+  take about 1.5 hours of the layout's time; the useful skew ECO stage
+  closes what it leaves. `flow/setup_eco.tcl` repeats code of
+  `flow/pin_eco.tcl`, and `flow/skew_eco.tcl` repeats its reading and
+  reporting steps.
 - `scan_en` in release 1.1's layout. Release 1.1 was built by the same
   stages and signed off with shift holding `scan_en` at 1, so its `scan_en`
   tree was never timed. On run 031's clock tree database, built the same
