@@ -410,11 +410,11 @@ as a chip of its own, and ``make density-windows`` (every 800 um window at a
      - TM2.c, the chip's layer
 
 The window rule asks for 25% in every 800 um window, and in run 030 every
-window of the block's own layers passed inside the outline. In run 034
-(release 1.2, not signed off) every window of the block's metal layers met
-it (``make density-windows``): lowest Metal3 26.00%, Metal2 26.14%, Metal4
-27.80%, Metal1 30.72%, Metal5 30.74%, TopMetal1 39.24%. The global figures
-are over the block alone; Metal2's (34.80% in run 030, 34.42% in run 034) is
+window of the block's own layers passed inside the outline. In run 035
+(release 1.2) every window of the block's metal layers met it (``make
+density-windows``): lowest Metal3 26.00%, Metal2 26.14%, Metal4 27.82%,
+Metal1 30.72%, Metal5 30.74%, TopMetal1 39.24%. The global figures are over
+the block alone; Metal2's (34.80% in run 030, 34.42% in run 035) is
 under the kit's global 35%, which the chip judges over its whole area. The chip must still judge:
 
 - TopMetal2, which the block leaves empty (rule ``TM2.c``, 25% global), and
@@ -446,7 +446,7 @@ without fill it gave sign-off's figures exactly.
 The fill keeps 2 um from the wires of the paths with less than 0.3 ns of
 setup slack at slow, and 1 um on the layers above and below, except where
 an 800 um window would fall under 26% on a layer (plan, Fill).
-On run 034:
+On run 035:
 
 .. list-table::
    :header-rows: 1
@@ -456,26 +456,27 @@ On run 034:
      - worst slack
      - path
    * - setup at slow, sign-off (no fill)
-     - -0.055 ns (missed)
-     - lane 0's ``first`` flag into ``u_w_mul.re_save[21]``
+     - +0.103 ns
+     - lane 0's ``first`` flag into ``u_w_mul.re_save[20]``
    * - setup at slow, fill on ``VSS``
-     - -0.0732 ns (missed)
-     - ``u_search_ctrl.fetch_base[0]`` into ``read_data[18]``
+     - +0.0368 ns
+     - lane 1's ``first`` flag into ``u_c_mul.re_save[57]``
    * - setup at slow, fill on ``VSS``, wires +5%
-     - -0.2521 ns
+     - -0.0924 ns
      -
    * - setup at slow, fill on ``VSS``, wires +10%
-     - -0.4429 ns
+     - -0.2276 ns
      -
    * - hold at fast, sign-off
-     - +0.052 ns
-     - bank a1's data register ``data_q[9]`` into its SRAM
+     - +0.042 ns
+     - ``read_data[20]`` into ``read_data[18]``, along the scan chain
    * - hold at fast, fill on ``VSS``
      - +0.0393 ns
      -
 
-Setup at slow is lost without the fill in run 034 (README, Release 1.2),
-and the fill takes 0.018 ns more. Floating fill takes less than this bound.
+The fill takes 0.08 ns from the worst filled path (+0.118 ns without fill),
+which is under release 1.0's +0.063 ns (README, Release 1.2). Floating fill
+takes less than this bound.
 
 Hold gains with the added capacitance. The block's setup margin against
 added capacitance, with the fill in, is the figure for the chip's own
@@ -602,12 +603,11 @@ Limits of the hand-off
   block meets except on TopMetal2, the chip's layer (Fill and density).
 - Sign-off's timing does not see the fill; the filled timing is the
   project's own, with the fill on ``VSS`` (Timing with the fill in).
-- Release 1.2's layout (run 034) is not signed off: SIGNOFF FAIL on setup
-  at slow (-0.055 ns without fill, -0.0732 ns with the fill on ``VSS``) and
-  on the record figures of release 1.1. Hold is +0.052 ns at fast. Release 1.1 (run 030) is the
-  last signed-off layout (SIGNOFF PASS, setup +0.070 ns at slow). Chip-level
-  derates or clock arrival beyond the stated 0 to 0.5 ns ``clk_cfg`` lag are
-  not covered.
+- Release 1.2's layout (run 035) passed sign-off with setup +0.103 ns at
+  slow and hold +0.042 ns at fast. The block's margins for the chip are
+  thin: with the fill on ``VSS`` setup reads +0.0368 ns, and -0.0924 ns with
+  5% more wire capacitance. Chip-level derates or clock arrival beyond the
+  stated 0 to 0.5 ns ``clk_cfg`` lag are not covered.
 - The models' setup and hold arcs are scalar, taken at zero input slew.
   With the specification's ``sg13g2_buf_2`` at every input, flat setup
   is 17 to 92 ps larger at slow and 5 to 26 ps at fast, and hold 15 to 82 ps
