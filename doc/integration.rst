@@ -306,19 +306,19 @@ current entering at exactly these twelve points.
      - (246.64, 40.00), (739.92, 40.00), (1233.20, 40.00)
      - (246.64, 2999.12), (739.92, 2999.12), (1233.20, 2999.12)
 
-Run 031's sign-off measured 124.8 mW at the typical corner in the sustained
-run's peak window (plan, Peak window): window 2's burst at the start of
-window 1's search, with window 0's last peak search, detection pass and
-report beats beside the lanes and the ingest. The 1.83 nF of decap and 442
-spare cells are in place. The block's own static drop at that load was
-1.11% on VDD (13.32 mV) and 0.97% on VSS (11.61 mV), so 1.39% and 1.21% at
+Run 035's sign-off measured 124.71 mW at the typical corner in the
+sustained run's peak window (plan, Peak window): window 2's burst at the
+start of window 1's search, with window 0's last peak search, detection pass
+and report beats beside the lanes and the ingest. The 1.84 nF of decap and
+442 spare cells are in place. The block's own static drop at that load was
+1.18% on VDD (14.15 mV) and 1.00% on VSS (11.97 mV), so 1.47% and 1.25% at
 1.25 times the load (drop scales with the current), against the
-specification's 2% per rail at 1.25 times (``runs/031-ir-map.txt``). The
+specification's 2% per rail at 1.25 times (``runs/035-ir-map.txt``). The
 chip's drop in its TopMetal2 straps and bumps adds to these, so the chip has
-0.61% of VDD and 0.79% of VSS left for them at 1.25 times the peak.
-The worst current density at 1.25 times the load was 50.5% of the LEF limit,
-on a VDD Metal1 rail at (1121.7, 865.6) um, and 50.2% on VSS (``make
-current-density``, run 031).
+0.53% of VDD and 0.75% of VSS left for them at 1.25 times the peak.
+The worst current density at 1.25 times the load was 52.6% of the LEF limit,
+on a VDD Metal1 rail at (1121.7, 865.6) um, and 45.9% on VSS (``make
+current-density``, run 035).
 
 The earlier window (run 030 and before), the burst of window 1 during the
 first cell after reset, measured 118.1 mW in run 028.
