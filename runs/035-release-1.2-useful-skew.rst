@@ -136,3 +136,95 @@ own extraction read at both corners without sign-off's capacitance scale
 (flow/final.tcl, EXTRACTED TIMING), gives setup +0.250 ns at slow and hold
 +0.038 ns at fast; that setup figure is not sign-off's (run 034's record
 explains the scale).
+
+Record runs
+-----------
+
+The record figures in ``runs/signoff.csv`` were release 1.1's, so while
+``make signoff`` ran, two record runs of the sign-off command on the same
+layout renewed them in the clone: ``--record --only
+bench,placement,exceptions,slack,power,size,routing`` (14 figures) and
+``--record --only constrained`` (timed endpoints, 33,973). Both passed their
+checks. Commits ``b6e22ad`` and ``2a0eec2`` hold the file they wrote.
+
+Sign-off
+--------
+
+``make signoff`` ran in a clean clone at ``03e6306`` from 21:09 to 22:39
+UTC (its stamps reuse the databases above). Every own check passed, and the
+sign-off command ended in:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 443 s
+   PASS  drc          3 of 3 items passed, 5110 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 034
+     - run 035
+   * - setup at slow, typical, fast (func)
+     - -0.055, +1.828, +2.598 ns
+     - +0.103, +1.825, +2.598 ns
+   * - hold at fast, typical, slow (func and shift)
+     - +0.052, +0.114, +0.184 ns
+     - +0.042, +0.084, +0.144 ns
+   * - shift setup at slow
+     - +14.571 ns
+     - +14.571 ns
+   * - power in the peak window
+     - 124.67 mW
+     - 124.71 mW
+   * - static IR drop, worst rail
+     - 14.15 mV, 1.18%
+     - 14.15 mV, 1.18% (VSS 11.97 mV, ``runs/035-ir-map.txt``)
+   * - cell area, utilization
+     - 1,226,883 um2, 60.3%
+     - 1,226,992 um2, 60.3%
+   * - wire length, vias
+     - 5,163,866 um, 518,152
+     - 5,164,196 um, 518,234
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+
+The worst setup path is now lane 0's ``first`` flag into
+``u_w_mul.re_save[20]`` (+0.103 ns), an endpoint just over the stage's
+target that it left alone. The worst hold path is the scan chain's
+``read_data[20]`` into ``read_data[18]`` (+0.042 ns), into a register that
+the stage delayed.
+
+Own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make clock-report``
+     - SRAM lead 0.430 to 0.516 ns at slow, 0.191 to 0.245 ns at fast
+   * - ``make scan-flush``, ``make reset-x``
+     - passed, all 8 chains
+   * - ``make antenna-strict``
+     - passed, no gate over 200
+   * - ``make filled-timing``
+     - passed: setup +0.0368 ns at slow with the fill on ``VSS`` (lane 1's
+       ``first`` into ``u_c_mul.re_save[57]``, +0.118 ns without fill), hold
+       +0.0393 ns at fast; -0.0924 and -0.2276 ns with 5% and 10% more wire
+       capacitance. Its self-test failed the block as it must.
+   * - ``make density-windows``
+     - lowest windows Metal3 26.00%, Metal2 26.14%, Metal4 27.82%, Metal1
+       30.72%, Metal5 30.74%, TopMetal1 39.24%
+   * - ``make current-density``
+     - 52.6% worst (VDD Metal1), 45.9% on VSS
+
+What stays open: the fill took 0.08 ns from lane 1's ``re_save[57]`` path,
+twice the setup ECO stage's allowance, and the filled setup (+0.0368 ns) is
+under release 1.0's +0.063 ns. The useful skew cost 0.010 ns of hold at
+fast. ``flow/skew_eco.tcl`` says that the clock pin's new net is a few
+microns long; after legalization the buffers stand 15 to 35 um from their
+registers.
