@@ -428,7 +428,8 @@ Project findings
        tree database; the rebuilt tree on placement estimates (shift setup
        +17.10 ns at slow) and in run 031's ECO stage; sign-off's shift mode
        on run 031's final layout (setup +14.654 ns at slow, ``scan_en`` to
-       ``scan_out[7]``; hold +0.052 ns at fast). ``make views`` and its
+       ``scan_out[7]``; hold +0.052 ns at fast) and on run 035's signed-off
+       layout (setup +14.571 ns, hold +0.042 ns). ``make views`` and its
        self-test on placement estimates
    * - 35
      - The sustained run's power window was the burst of window 1 during the
@@ -439,4 +440,5 @@ Project findings
      - The run loads three windows and takes the window from the burst of
        window 2, at the start of window 1's search (plan, Peak window).
      - ``test=sustained``; sign-off's power and IR checks and ``make
-       current-density`` in the new window on run 031's layout
+       current-density`` in the new window on run 031's layout and on run
+       035's (124.71 mW, 1.18% drop, 52.6% current density)
