@@ -205,14 +205,13 @@ causes in how they were written. Each is now fixed in ``views.tcl``:
   ranges make the early arrival 38 to 71 ps shorter at slow and 21 to 47 ps
   at fast, at the same edge. The early views carry it.
 
-The views that ``make views`` wrote from run 031's database, with
-``scan_en`` free, pass the check at every corner, 1,048 arcs a corner,
-``scan_en``'s own and its arcs to ``scan_out[7:0]`` among them. The largest
-differences are clock to output arcs: ``cfg_rdata[3]`` by 2.40 ps at slow
-and 2.17 ps at typical, and ``cfg_arready`` by 2.02 ps at fast (against
-tolerances of 8.1 to 9.6 ps). No arc used more than 25.8% of its tolerance.
-Run 031's layout did not pass sign-off (README, Release 1.2), and these
-views are of that layout.
+The views that ``make views`` wrote from run 035's database, the signed-off
+release 1.2 layout, pass the check at every corner, 1,048 arcs a corner,
+``scan_en``'s own and its arcs to ``scan_out[7:0]`` among them. Among the
+five arcs of each kind with least margin that ``timing.log`` lists, the
+largest difference is 1.12 ps (``scan_en`` to ``scan_out[1]``, against a
+tolerance of 4.38 ps), and no arc there used more than 25.6% of its
+tolerance.
 
 No corner took another corner's delays. ``timing_CORNER.rpt`` in the views
 folder lists every arc with both figures, and ``timing.log`` the five arcs
@@ -244,7 +243,7 @@ reaches an SRAM. The views check sums the figures again from the database
 and fails on a difference over 1e-4 um2, on a missing figure and on a
 figure on a pin whose net has none.
 
-Written from run 031's final database, the abstract gives these gate
+Written from run 035's final database, the abstract gives these gate
 areas, each input driving one gate inside the block (two for ``clk_core``):
 
 .. list-table::
@@ -255,23 +254,22 @@ areas, each input driving one gate inside the block (two for ``clk_core``):
      - inputs
      - pins
    * - 0.1092 um2
-     - 135
+     - 136
      - every other connected input: the AXI4-Lite and sample stream inputs,
-       ``r_ready``, both resets, ``scan_en``, ``scan_in[0]`` to ``[2]``,
-       ``[4]`` and ``[7]``
+       ``r_ready``, both resets, ``scan_en``, ``scan_in[0]`` to ``[4]`` and
+       ``[7]``
    * - 0.3146 um2
-     - 4
-     - ``clk_cfg``, ``scan_in[3]``, ``[5]`` and ``[6]``
+     - 3
+     - ``clk_cfg``, ``scan_in[5]`` and ``[6]``
    * - 2.9016 um2
      - 1
      - ``clk_core`` (two ``sg13g2_buf_16``)
 
-10 inputs have a diode at their load, placed by the block's own antenna
+9 inputs have a diode at their load, placed by the block's own antenna
 repair, and carry ``ANTENNADIFFAREA`` 2.0154 um2 (``cfg_bready``,
-``cfg_wdata[5]``, ``[9]``, ``[11]``, ``[13]``, ``[15]`` and ``[18]``,
-``rst_core_n``, ``s_data[25]``), or 4.0308 um2 for the two diodes on
-``cfg_awvalid`` (24 inputs in run 030). The other 130 connected inputs have
-no diffusion on their net. ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]``
+``cfg_wdata[1]``, ``[2]``, ``[6]``, ``[8]``, ``[15]``, ``[16]`` and ``[18]``,
+``rst_core_n``). The other 131 connected inputs have no diffusion on their
+net. ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]``
 connect to nothing and carry no figure. Every output carries its driver's
 diffusion: 1.4136 um2 from an ``sg13g2_buf_4`` (76 pins), 0.6772 um2 from an
 ``sg13g2_dlygate4sd3_1`` (37) and 0.2992 um2 from a tie cell

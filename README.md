@@ -64,6 +64,14 @@ the sign-off command on the same layout (`--record --only`) rewrote
 `runs/signoff.csv` in that clone, before its record check read the file;
 commits `b6e22ad` and `2a0eec2` hold the file as they wrote it.
 
+| step | verdict | time |
+|---|---|---|
+| `make build/tdp_top/final.gds` in a clean clone at `03e6306`, then `make signoff` there | the stages to the setup ECO stage reused (their inputs hash the same); the useful skew ECO and final stages and the GDS built from 20:42 to 21:09 UTC, and `make signoff` found them up to date | 27 min to GDS |
+| `make signoff`, own checks | all passed: floorplan, clock report, scan flush, reset-x, strict antenna, filled timing and its self-test, density windows, current density | |
+| `make signoff`, sign-off command | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`; DRC with the extra rules and the fill took 5,110 s | 90 min |
+| `signoff run signoff/tdp_top.toml --release`, in the clone at `4e8360e` (the flow of `03e6306`; later commits change documents and the record file) | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the release bars; the kit's extra DRC rules are not run in a release over 10,000 cells | 48 min |
+| `make views SIGNOFF_DIR=build/signoff/tdp_top` in the same clone | passed: 1,048 arcs a corner within tolerance of flat timing (largest difference among the listed arcs 1.12 ps, 25.6% of its tolerance), the antenna figures of 259 signal pins equal to the database's, GDS outline equal to the abstract's; the IR and current-density reports are from `make signoff`'s IR result | about 25 min |
+
 After the detailed route come the ECO, pin ECO, setup ECO and useful skew
 ECO stages. The setup ECO stage (`flow/setup_eco.tcl`)
 buffers drivers over 0.6 ns of slew on setup paths, takes down oversized
@@ -108,8 +116,6 @@ ECO script or metal patch of an earlier layout is kept in the tree.
 
 Open in release 1.2:
 
-- The release run of the sign-off command and the hand-off views of run
-  035 (below, when made).
 - Setup with the fill is +0.0368 ns at slow with every fill shape on `VSS`
   (lane 1's `first` flag into `u_c_mul.re_save[57]`, +0.118 ns without
   fill), under release 1.0's +0.063 ns. The fill took 0.08 ns from that
