@@ -228,3 +228,18 @@ under release 1.0's +0.063 ns. The useful skew cost 0.010 ns of hold at
 fast. ``flow/skew_eco.tcl`` says that the clock pin's new net is a few
 microns long; after legalization the buffers stand 15 to 35 um from their
 registers.
+
+Release run and views
+---------------------
+
+``signoff run signoff/tdp_top.toml --release`` ran in the clone at
+``4e8360e`` (the flow of ``03e6306``; the commits after it change documents
+and ``runs/signoff.csv``) from 22:40 to about 23:28 UTC and ended in
+``SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``. Its DRC noted that the kit's extra rules are not run in a release
+of over 10,000 cells; ``make signoff``'s run above ran them.
+
+``make views SIGNOFF_DIR=build/signoff/tdp_top`` and ``make
+views-selftest`` passed in the same clone: 1,048 arcs a corner within
+tolerance of flat timing, the antenna figures of 259 signal pins equal to
+the database's, and the GDS outline equal to the abstract's.

@@ -70,7 +70,7 @@ commits `b6e22ad` and `2a0eec2` hold the file as they wrote it.
 | `make signoff`, own checks | all passed: floorplan, clock report, scan flush, reset-x, strict antenna, filled timing and its self-test, density windows, current density | |
 | `make signoff`, sign-off command | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`; DRC with the extra rules and the fill took 5,110 s | 90 min |
 | `signoff run signoff/tdp_top.toml --release`, in the clone at `4e8360e` (the flow of `03e6306`; later commits change documents and the record file) | `SIGNOFF PASS tdp_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the release bars; the kit's extra DRC rules are not run in a release over 10,000 cells | 48 min |
-| `make views SIGNOFF_DIR=build/signoff/tdp_top` in the same clone | passed: 1,048 arcs a corner within tolerance of flat timing (largest difference among the listed arcs 1.12 ps, 25.6% of its tolerance), the antenna figures of 259 signal pins equal to the database's, GDS outline equal to the abstract's; the IR and current-density reports are from `make signoff`'s IR result | about 25 min |
+| `make views SIGNOFF_DIR=build/signoff/tdp_top`, `make views-selftest` in the same clone | passed: 1,048 arcs a corner within tolerance of flat timing (largest difference among the listed arcs 1.12 ps, 25.6% of its tolerance), the antenna figures of 259 signal pins equal to the database's, GDS outline equal to the abstract's; the self-test passed. The IR and current-density reports are from `make signoff`'s IR result | about 25 min |
 
 After the detailed route come the ECO, pin ECO, setup ECO and useful skew
 ECO stages. The setup ECO stage (`flow/setup_eco.tcl`)
