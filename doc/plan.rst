@@ -236,10 +236,13 @@ did not converge (run 034). The registers at their ends start paths with
 therefore delays the clock of each register under 0.10 ns of setup at slow
 by one to three ``sg13g2_buf_1`` at its clock pin, one a round, while the
 register keeps 0.05 ns of hold at both corners, 0.3 ns of setup on the
-paths that it starts, and 0.15 ns of slew at its clock pin. Registers on
+paths that it starts, and 0.15 ns of slew at its clock pin, on the stage's
+own timing before the reroute. Registers on
 port paths are left alone, since sign-off holds them to the mean clock
 arrival. In run 035 it delayed 10 registers with 15 buffers and took setup
-at slow from -0.055 to +0.103 ns; hold at fast went from +0.052 to +0.042 ns.
+at slow from -0.055 to +0.103 ns; hold at fast went from +0.052 to +0.042 ns,
+under that floor, on ``read_data[18]``, whose buffers the reroute put 25 and
+36 um apart.
 
 The divider lies outside the block, so the SDC declares ``clk_cfg`` on its
 port as a clock of its own at exactly twice the ``clk_core`` period, with its
